@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before any RTL was written. Each row is a failing case
+worked through the plan, the fix that the specification now carries, and the test or run that covers it. Rows
+R1 to R8 come from the first review, rows S1 to S6 from the second, and rows T1 to T3 were found while writing
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R1
+     - Two-stream HE-LTF pilots are mapped by the R matrix, so the P combine gives H0+H1 for stream 0 and zero
+       for stream 1 at every pilot, and the filter spreads that into the data tones. Filtering across a band edge
+       or DC mixes null tones in.
+     - high
+     - Pilot flag in the tone tag. With two streams every pilot is repaired from its data neighbours before
+       interpolation. Interpolation and filtering run only inside the ranges of the packet's bandwidth, with
+       taps mirrored at an edge.
+     - Bench run ``pilots`` (bit-exact), and the model test against a floating-point channel with an error
+       bound at pilots and range edges, which fails without the repair.
+   * - R2
+     - Folding the delay line into alternating segments does not match a lane tap list of ``l``, ``l+32``,
+       ``l+64``, ``l+96``, so mux inputs would run the length of the column, and other lane counts break.
+     - high
+     - ``ceil(128/LANES)`` segments of ``LANES`` taps that alternate, lane ``l`` takes row ``l`` of every
+       segment, the reference indexed the same way, the slice script takes ``LANES``.
+     - Model test of the folded sum against the direct sum for every ``LANES`` from 20 to 64; timing events
+       bit-exact in every bench run; the slice check; the congestion map at global route.
+   * - R3
+     - The kit's model of ``fakeram_256x128`` ORs each write into the old word, so a second packet reads back
+       corrupted estimates in simulation.
+     - medium
+     - Own models of both macro types with a plain write and read data valid only in the cycle after a read;
+       capture registers load only on a read's return.
+     - Bench run ``workload`` (consecutive packets with different channels) and gate-level simulation.
+   * - R4
+     - With ``aclken`` registered at the port, ``aclk`` rises one core cycle late; unregistered, the gate's
+       clock pin is far ahead of the port registers and fails the port-skew window.
+     - high
+     - ``aclken`` passes one register without reset to the gate beside the root, and the chip drives it one core
+       cycle ahead (integration notes).
+     - The bench's AXI4-Lite master is clocked by a gate made the same way; sign-off ``clocks`` and ``sdc`` in
+       ``func``.
+   * - R5
+     - Synchronous resets do not reach registers behind a closed clock gate, so an AXI reset alone leaves a
+       programmed threshold in place and the event queue stays unknown after power-up.
+     - high
+     - Every gate enable is forced on while its domain's reset is asserted; the AXI4-Lite reset is counted in
+       ``aclk`` cycles with ``aclken`` running.
+     - Bench runs ``rst_axi``, ``rst_core`` and ``rst_both``, reading every register back; the four-state reset
+       simulation.
+   * - R6
+     - After ``rst_n`` the lag line returns stale words for 128 samples, and the integrators keep rounding
+       residues that the model does not have.
+     - medium
+     - A fill count makes lag-line reads count as zero until 128 samples have been written; the model does the
+       same.
+     - Gate-level simulation from random starts; bench run ``rst_core`` (reset in mid-traffic, then a packet,
+       bit-exact).
+   * - R7
+     - HT, VHT and HE STFs repeat with the 128-sample lag, so a free-running detector fires again inside every
+       packet and fills the queue with false events.
+     - medium
+     - The detector is disarmed for ``DISARM`` samples after a detect, or until re-armed.
+     - Bench run ``workload``: exactly one detect, CFO and timing event per packet.
+   * - R8
+     - The plan's datapaths need more cells than estimated, and a 16-bit product leaves the format decision at
+       its bound.
+     - high
+     - Two smoothing engines each serving two pairs in turn; tones requantized to 12 bits before the format
+       products; hold buffers counted in the placed budget.
+     - First synthesis cell count by unit and the choice of ``LANES`` (run records); bench figures
+       ``format_latency_cycles`` and ``estimate_latency_cycles``.
+   * - S1
+     - With a leak shift of 7, integrators stop leaking at a residue of 63, so after a signal the power and
+       correlation of silence settle at equal values, the ratio reaches one and silence is detected after every
+       disarm period.
+     - high
+     - Detect also needs the combined power at or above ``PMIN`` (reset value 4096), which software sets above
+       ``2^(L+2)``.
+     - Bench run ``silence``; model test that detects on silence with ``PMIN`` of zero and not with it set.
+   * - S2
+     - Static smoothing ranges programmed for 160 MHz are wrong for a 20 MHz packet that follows, whose tones lie
+       partly outside them and whose filter reads the previous packet's estimates.
+     - high
+     - The HE-LTF tag carries the packet bandwidth, and four range sets (one per bandwidth) are programmed once.
+       Tones outside the ranges are written as zero.
+     - Bench run ``bw_mix``: packets of 160, 20, 80 and 40 MHz with no register write in between.
+   * - S3
+     - A false detect disarms the detector for a whole HE preamble, so a wanted packet a few microseconds later
+       is lost.
+     - high
+     - A peak search that closes without a peak at or above ``PEAK_THR`` re-arms the detector four samples
+       later. The long disarm stands only after a confirmed peak.
+     - Bench run ``false_detect``.
+   * - S4
+     - Storing the symbol after L-SIG as well as L-SIG needs a read and a write per tone on the single-port tone
+       SRAM, which fails the 10-cycle bound or overflows a write buffer at one tone per cycle.
+     - medium
+     - Only L-SIG is stored. Both following symbols are compared with L-SIG, so every tone needs one access and
+       the tone stream never stalls for the format detector.
+     - Bench run ``fmt_stream`` with ``tone_tvalid`` held high through L-SIG and both symbols.
+   * - S5
+     - The plan did not say which symbol decides each format, so an HE decision could come one symbol late
+       while the latency figure still passed.
+     - medium
+     - HE and HT are decided at the end of the first symbol after L-SIG, VHT and legacy at the end of the
+       second. One ``tone_fmt_valid`` pulse per packet, 9 cycles after the deciding symbol's last tone.
+     - Bench runs ``workload`` and ``fmt_stream`` (format and latency from the deciding symbol).
+   * - S6
+     - In a 2x packet the odd tones 515, 509, -509 and -515 have only one sounded neighbour inside their range,
+       and the interpolation there was undefined.
+     - medium
+     - An odd edge tone takes its one in-range neighbour's value; a tone with no sounded neighbour in range is
+       zero.
+     - Bench run ``bw_mix`` with non-zero old data in the gaps.
+   * - T1
+     - ``fakeram_256x128`` has no write mask, so a capture that writes fewer than four tones of a word would
+       need a read-modify-write per word.
+     - medium
+     - Every capture write is a whole word, zero for tones not delivered in the symbol, so only the two-stream
+       combine reads back.
+     - Bench runs ``workload`` and ``bw_mix`` (2x symbols fill half of every word).
+   * - T2
+     - Estimate reads during smoothing take an engine's SRAM, so reads in every cycle could push the done event
+       past the 9,000-cycle bound.
+     - low
+     - Each read costs an engine at most one cycle, and the pass needs about 4,200 of the 9,000 cycles, so up
+       to about 4,500 reads fit.
+     - Bench run ``est_smoothing`` (reads during smoothing, latency measured).
+   * - T3
+     - A synchronous reset is sampled by a port register, so inputs in the first cycle after it ends meet
+       logic that is still in reset.
+     - low
+     - The interface description defines that inputs at the first edge with the reset high are ignored.
+     - Bench runs ``rst_core`` and ``rst_axi`` (an access in the first cycle after each reset).

@@ -1,0 +1,33 @@
+include = "signoff/he_acq.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/he_acq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/he_acq_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement; scan_en is low in functional mode"
