@@ -180,6 +180,8 @@ Arming rules:
 - When it fires at sample ``n_d`` it emits a detect event (time stamp ``n_d``, payload ``PC``) and is disarmed.
 - It is armed again for the samples after ``n_d + DISARM`` (``DISARM``, 16 bits, in samples), that is, sample
   ``n_d + DISARM + 1`` is the first one evaluated.
+- Whatever re-arms it, the detector is never armed for samples ``n_d + 1`` to ``n_d + 8``. The CORDIC and the
+  NCO load of one detect therefore finish before the next detect can happen.
 - It is also re-armed early, from sample ``n_close + 4`` on, when the L-LTF peak search of this detect closes
   at sample ``n_close`` without a peak at or above its threshold. A false detect therefore blinds the receiver
   only for the search window.
@@ -225,9 +227,10 @@ The metric combines both chains::
     G[n] = m_0 + m_1                                                           (25 bits, unsigned)
 
 Peak search. Each detect at ``n_d`` opens a search window of samples ``n_d + WSTART`` to
-``n_d + WSTART + WLEN - 1`` (``WSTART`` and ``WLEN`` 16-bit registers; ``WSTART`` below 4 counts as 4, ``WLEN``
-of 0 counts as 1). Within the window, ``G`` is compared with the largest value so far, and a strictly greater
-value replaces it with its sample index, so the first of equal maxima wins. After the last sample of the window
+``n_d + WSTART + WLEN - 1`` (``WSTART`` and ``WLEN`` 16-bit registers; ``WSTART`` below 16 counts as 16, so
+that the timing event always follows the CFO event, and ``WLEN`` of 0 counts as 1). The first sample of the
+window gives the first maximum. After it, ``G`` is compared with the largest value so far, and a strictly
+greater value replaces it with its sample index, so the first of equal maxima wins. After the last sample of the window
 (``n_close``):
 
 - if the maximum is at or above ``PEAK_THR`` (25 bits), a timing event is emitted with the peak's sample index
@@ -235,12 +238,17 @@ value replaces it with its sample index, so the first of equal maxima wins. Afte
 - otherwise no event is emitted, and the detector is re-armed as stated above.
 
 A new detect while a window is open abandons that window without an event or a re-arm and opens a new one.
-This can happen only after a re-arm by ``CTRL.REARM``.
+This can happen only after a re-arm by ``CTRL.REARM``. A detect at the last sample of an open window lets that
+window close first, with its event or re-arm, and then opens the new one.
 
 Format detector
 ~~~~~~~~~~~~~~~
 
-The tone stream carries the symbol kind in ``tone_tuser`` (see the interface description). The format detector
+The tone stream carries the symbol kind in ``tone_tuser`` (see the interface description). Tone indices of
+L-SIG and the two symbols after it are on the legacy grid (312.5 kHz) of the operating channel, so a 160 MHz
+channel spans -256 to 255 and its primary 20 MHz channel is centred on one of -224, -160, ..., 224. Tone indices
+of HE-LTF symbols are on the 4x grid (78.125 kHz) of the operating channel, -1024 to 1023, whatever the packet's
+bandwidth. The format detector
 uses the L-SIG symbol (kind 1) and the first and second symbols after it (kinds 2 and 3), and only their
 primary-20 MHz data tones: the tones with index ``k`` such that ``1 <= |k - PRI| <= 26`` and no pilot flag,
 where ``PRI`` is the configured index of the primary channel's centre tone (signed 11 bits, on the grid of
@@ -287,8 +295,8 @@ bits and Q in the high 16 bits.
 Capture.
 
 - The first tone of a kind-4 symbol with number 0 starts a capture and latches size, count and bandwidth. The
-  pilot list is cleared, and each tone of symbol 0 with the pilot flag is appended to it (16 entries, further
-  pilots are dropped).
+  pilot list is cleared, and each tone of symbol 0 with the pilot flag is appended to it (32 entries, the
+  pilots of a 160 MHz packet; further pilots are dropped).
 - A word is touched by a symbol if at least one of its four tones is delivered in that symbol. Every write is a
   whole word, in which tones not delivered in the symbol are zero. Words not touched keep their old contents.
 - Symbol 0: for each rx ``c`` and each touched word, the delivered tones ``y0`` are written to pair ``(c, 0)``.

@@ -1,0 +1,695 @@
+#!/usr/bin/env python3
+import argparse
+import copy
+import math
+import os
+import sys
+
+import numpy as np
+
+CASE_ROOT = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(CASE_ROOT, "..", "..", "model"))
+
+from he_acq_model import (ADDRESS, CFO, DETECT, DONE, FORMAT, HE, HT, KIND_HELTF, KIND_LSIG, KIND_OTHER,  # noqa: E402
+                          KIND_SYMBOL1, KIND_SYMBOL2, LEGACY, PILOT_LIST_ENTRIES, TIMING, VHT, HeAcqModel,
+                          pack_tag, signed, unsigned)
+
+SAMPLE_RATE = 160e6
+PERIOD = 128
+TONE_SPACING_4X = 78.125e3
+TONE_SPACING_SIG = 312.5e3
+RECEIVER_NOISE = 20.0
+TONE_SCALE = 5000.0
+
+# Packet layout in samples from the start of the L-STF. The L-LTF is a cyclic prefix of half a block and two
+# blocks, so the correlation peaks at the last sample of each block.
+STF_PERIODS = 10
+LTF_START = STF_PERIODS * PERIOD
+LTF_PREFIX = 64
+LTF_PEAKS = (LTF_START + LTF_PREFIX + PERIOD - 1, LTF_START + LTF_PREFIX + 2 * PERIOD - 1)
+SIG_SAMPLES = 640
+SECOND_STF_PERIODS = 5
+DATA_SAMPLES = 640
+PACKET_SAMPLES = LTF_START + LTF_PREFIX + 2 * PERIOD + SIG_SAMPLES + SECOND_STF_PERIODS * PERIOD + DATA_SAMPLES
+PACKET_SPACING = 4000
+
+# BANDWIDTHS AND TONES
+# The BSS is 160 MHz with the primary 20 MHz channel centred at +96 on the 312.5 kHz grid of the L-SIG
+# symbols, so +384 on the 4x grid. Each range set is the standard occupied set moved to the centre of the
+# packet bandwidth that contains the primary channel.
+
+BW20, BW40, BW80, BW160 = 0, 1, 2, 3
+BANDWIDTH_MHZ = {BW20: 20, BW40: 40, BW80: 80, BW160: 160}
+PRIMARY = 96
+SUBCHANNELS = {
+    BW20: [96],
+    BW40: [32, 96],
+    BW80: [32, 96, 160, 224],
+    BW160: [-224, -160, -96, -32, 32, 96, 160, 224],
+}
+CENTRE_4X = {BW20: 384, BW40: 256, BW80: 512, BW160: 0}
+OCCUPIED = {
+    BW20: [(-122, -2), (2, 122)],
+    BW40: [(-244, -3), (3, 244)],
+    BW80: [(-500, -3), (3, 500)],
+    BW160: [(-1012, -515), (-509, -12), (12, 509), (515, 1012)],
+}
+PILOTS_20 = [22, 48, 90, 116]
+PILOTS_40 = [10, 36, 78, 104, 144, 170, 212, 238]
+PILOTS_80 = [24, 92, 158, 226, 266, 334, 400, 468]
+PILOTS = {
+    BW20: sorted(sign * tone for tone in PILOTS_20 for sign in (-1, 1)),
+    BW40: sorted(sign * tone for tone in PILOTS_40 for sign in (-1, 1)),
+    BW80: sorted(sign * tone for tone in PILOTS_80 for sign in (-1, 1)),
+    BW160: sorted(centre + sign * tone for tone in PILOTS_80 for sign in (-1, 1) for centre in (-512, 512)),
+}
+
+
+def band_ranges(bandwidth):
+    return [(start + CENTRE_4X[bandwidth], end + CENTRE_4X[bandwidth]) for start, end in OCCUPIED[bandwidth]]
+
+
+def heltf_tones(bandwidth, size_4x):
+    tones = []
+    for start, end in band_ranges(bandwidth):
+        tones += [tone for tone in range(start, end + 1) if size_4x or tone % 2 == 0]
+    return tones
+
+
+def heltf_pilots(bandwidth):
+    return [tone + CENTRE_4X[bandwidth] for tone in PILOTS[bandwidth]]
+
+
+FORMAT_NAMES = {LEGACY: "legacy", HT: "HT", VHT: "VHT", HE: "HE"}
+
+
+class Packet:
+    def __init__(self, code, bandwidth=BW20, size_4x=False, streams=1, amplitude=400.0, cfo=30e3, echo=0.25,
+                 flag_pilots=True, sig_only=False):
+        self.code = code
+        self.bandwidth = bandwidth
+        self.size_4x = size_4x
+        self.streams = streams
+        self.amplitude = amplitude
+        self.cfo = cfo
+        self.echo = echo
+        self.flag_pilots = flag_pilots
+        self.sig_only = sig_only
+
+    def describe(self):
+        text = f"{FORMAT_NAMES[self.code]} {BANDWIDTH_MHZ[self.bandwidth]} MHz"
+        if self.code == HE:
+            text += f" {'4x' if self.size_4x else '2x'} {self.streams} stream{'s' if self.streams > 1 else ''}"
+        return text
+
+
+# CHANNELS
+
+class ToneChannel:
+    def __init__(self, rng, scale):
+        self.delays = np.array([0.0, 30e-9, 70e-9])
+        gains = np.array([1.0, 0.45, 0.2])
+        self.taps = {}
+        for rx in range(2):
+            for stream in range(2):
+                self.taps[rx, stream] = gains * np.exp(2j * np.pi * rng.random(3))
+        self.scale = scale
+
+    def response(self, rx, stream, frequency):
+        phase = np.exp(-2j * np.pi * frequency * self.delays)
+        return self.scale * np.sum(self.taps[rx, stream] * phase)
+
+
+def qpsk(rng, count):
+    return (rng.choice([-1.0, 1.0], count) + 1j * rng.choice([-1.0, 1.0], count))
+
+
+# TIME-DOMAIN SIGNALS
+
+def packet_waveform(rng, packet, stf_period, ltf_block):
+    parts = [np.tile(stf_period, STF_PERIODS), ltf_block[-LTF_PREFIX:], ltf_block, ltf_block,
+             qpsk(rng, SIG_SAMPLES)]
+    if packet.code == LEGACY:
+        parts.append(qpsk(rng, SECOND_STF_PERIODS * PERIOD))
+    else:
+        parts.append(np.tile(stf_period, SECOND_STF_PERIODS))
+    parts.append(qpsk(rng, DATA_SAMPLES))
+    return np.concatenate(parts)
+
+
+def through_channel(rng, waveform, amplitude, cfo, echo):
+    chains = []
+    for _ in range(2):
+        gain = rng.uniform(0.7, 1.2) * np.exp(2j * np.pi * rng.random())
+        echo_gain = echo * np.exp(2j * np.pi * rng.random())
+        signal = waveform.copy()
+        signal[3:] += echo_gain * waveform[:-3]
+        chains.append(amplitude * gain * signal)
+    rotation = np.exp(2j * np.pi * (cfo / SAMPLE_RATE * np.arange(len(waveform)) + rng.random()))
+    return [chain * rotation for chain in chains]
+
+
+def quantize_samples(chains):
+    words = []
+    real = [np.clip(np.round(chain.real), -2048, 2047).astype(int) for chain in chains]
+    imag = [np.clip(np.round(chain.imag), -2048, 2047).astype(int) for chain in chains]
+    for n in range(len(chains[0])):
+        parts = (real[0][n], imag[0][n], real[1][n], imag[1][n])
+        word = 0
+        for number, part in enumerate(parts):
+            word |= unsigned(int(part), 12) << (12 * number)
+        words.append(word)
+    return words
+
+
+# TONE SYMBOLS
+
+def sig_tones(bandwidth):
+    pilot = {}
+    for centre in SUBCHANNELS[bandwidth]:
+        for offset in range(-26, 27):
+            if offset:
+                pilot[centre + offset] = abs(offset) in (7, 21)
+    return sorted(pilot), pilot
+
+
+def sig_symbols(rng, packet, channel, noise):
+    indices, pilot = sig_tones(packet.bandwidth)
+
+    lsig = rng.choice([-1.0, 1.0], 52)
+    per_tone = {index: lsig[position % 52] for position, index in enumerate(indices)}
+
+    def bpsk():
+        values = rng.choice([-1.0, 1.0], len(indices))
+        return dict(zip(indices, values))
+
+    def qbpsk():
+        return {index: 1j * value for index, value in bpsk().items()}
+
+    if packet.code == HE:
+        first, second = dict(per_tone), bpsk()
+    elif packet.code == HT:
+        first, second = qbpsk(), qbpsk()
+    elif packet.code == VHT:
+        first, second = bpsk(), qbpsk()
+    else:
+        first, second = bpsk(), bpsk()
+    for index in indices:
+        if pilot[index]:
+            first[index] = per_tone[index]
+            second[index] = -per_tone[index]
+
+    phase_step = rng.uniform(-0.08, 0.08)
+    symbols = []
+    for number, (kind, values) in enumerate(((KIND_LSIG, per_tone), (KIND_SYMBOL1, first),
+                                             (KIND_SYMBOL2, second))):
+        rotation = np.exp(1j * phase_step * number)
+        tones = []
+        for index in indices:
+            parts = []
+            for rx in range(2):
+                value = channel.response(rx, 0, 4 * index * TONE_SPACING_4X) * values[index] * rotation
+                value += noise * (rng.standard_normal() + 1j * rng.standard_normal())
+                parts.append(value)
+            tones.append((pack_tag(index, pilot[index], kind), parts))
+        symbols.append(tones)
+    return symbols
+
+
+def other_symbol(rng, packet, channel, noise):
+    indices, pilot = sig_tones(packet.bandwidth)
+    tones = []
+    for index in indices:
+        parts = [channel.response(rx, 0, 4 * index * TONE_SPACING_4X) * rng.choice([-1.0, 1.0])
+                 + noise * rng.standard_normal() for rx in range(2)]
+        tones.append((pack_tag(index, pilot[index], KIND_OTHER), parts))
+    return tones
+
+
+def heltf_symbols(rng, packet, channel, noise):
+    pilots = set(heltf_pilots(packet.bandwidth))
+    count = packet.streams - 1
+    symbols = []
+    for number in range(packet.streams):
+        tones = []
+        for tone in heltf_tones(packet.bandwidth, packet.size_4x):
+            frequency = tone * TONE_SPACING_4X
+            parts = []
+            for rx in range(2):
+                first = channel.response(rx, 0, frequency)
+                if packet.streams == 1:
+                    value = first
+                else:
+                    second = channel.response(rx, 1, frequency)
+                    if tone in pilots:
+                        value = (first + second) * (1 if number == 0 else -1)
+                    else:
+                        value = first + second if number == 0 else -first + second
+                value += noise * (rng.standard_normal() + 1j * rng.standard_normal())
+                parts.append(value)
+            flagged = tone in pilots and packet.flag_pilots
+            tag = pack_tag(tone, flagged, KIND_HELTF, int(packet.size_4x), number, count, packet.bandwidth)
+            tones.append((tag, parts))
+        symbols.append(tones)
+    return symbols
+
+
+def tone_data(parts):
+    data = 0
+    values = []
+    for part in parts:
+        values += [part.real, part.imag]
+    for number, value in enumerate(values):
+        data |= unsigned(int(np.clip(np.round(value), -32768, 32767)), 16) << (16 * number)
+    return data
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.model = HeAcqModel()
+        self.config = []
+        self.samples = []
+        self.metrics = []
+        self.tones = []
+        self.dumps = []
+        self.packets = []
+        self.stf_period = qpsk(self.rng, PERIOD)
+        self.ltf_block = qpsk(self.rng, PERIOD)
+
+    # configuration
+    def write(self, name, value):
+        address = ADDRESS[name]
+        self.model.write(address, value)
+        self.config.append((address, value))
+
+    def configure(self, leak=5, minimum_power=4096, coefficients=(448, 224, 64)):
+        self.write("STF_LEAK", leak)
+        self.write("STF_THR", 128)
+        self.write("STF_PMIN", minimum_power)
+        self.write("STF_DISARM", 3000)
+        self.write("LTF_WSTART", 1000)
+        self.write("LTF_WLEN", 640)
+        self.write("LTF_PEAK_THR", 6000)
+        for word, value in enumerate(self.reference_words()):
+            self.write(f"REF{word}", value)
+        self.write("FMT_PRI", unsigned(PRIMARY, 11))
+        self.write("FMT_REPTHR", 12)
+        for name, value in zip(("EST_C0", "EST_C1", "EST_C2"), coefficients):
+            self.write(name, unsigned(value, 12))
+        for bandwidth in range(4):
+            ranges = band_ranges(bandwidth)
+            for number in range(4):
+                value = 0
+                if number < len(ranges):
+                    start, end = ranges[number]
+                    value = (1 << 31) | (unsigned(end, 11) << 16) | unsigned(start, 11)
+                self.write(f"RANGE_{bandwidth}_{number}", value)
+
+    def reference_words(self):
+        # Tap k holds the sample k places before the newest, so the reference runs backwards over the block.
+        words = [0] * 8
+        for tap in range(PERIOD):
+            value = self.ltf_block[PERIOD - 1 - tap]
+            bit = 2 * (tap % 16)
+            if value.real < 0:
+                words[tap // 16] |= 1 << bit
+            if value.imag < 0:
+                words[tap // 16] |= 1 << (bit + 1)
+        return words
+
+    # samples
+    def build_samples(self, layout, total):
+        chains = [np.zeros(total, complex), np.zeros(total, complex)]
+        for start, item in layout:
+            if isinstance(item, Packet):
+                waveform = packet_waveform(self.rng, item, self.stf_period, self.ltf_block)
+                signal = through_channel(self.rng, waveform, item.amplitude, item.cfo, item.echo)
+            else:
+                signal = item
+            for rx in range(2):
+                chains[rx][start:start + len(signal[rx])] += signal[rx]
+        noise = RECEIVER_NOISE / math.sqrt(2)
+        for rx in range(2):
+            chains[rx] += noise * (self.rng.standard_normal(total) + 1j * self.rng.standard_normal(total))
+        return chains
+
+    def feed_samples(self, words):
+        for word in words:
+            self.model.sample_word(word)
+            self.samples.append(word)
+            self.metrics.append(self.model.last_metric)
+
+    # tones
+    def feed_symbol(self, tones, idle_first, idle_rest=0):
+        for position, (tag, parts) in enumerate(tones):
+            idle = idle_first if position == 0 else idle_rest
+            data = tone_data(parts)
+            last = position == len(tones) - 1
+            done_before = self.done_count()
+            self.model.tone(tag, data, last)
+            self.tones.append((data, tag, last, idle))
+            if self.done_count() > done_before:
+                self.dumps.append([self.model.estimate(address) for address in range(2048)])
+
+    def done_count(self):
+        return sum(event.kind == DONE for event in self.model.fd_events)
+
+    def packet_tones(self, packet, gap=True, other=False, noise=60.0):
+        channel = ToneChannel(self.rng, TONE_SCALE)
+        packet.channel = channel
+        gaps = (lambda: int(self.rng.integers(16, 120))) if gap else (lambda: 0)
+        for tones in sig_symbols(self.rng, packet, channel, noise):
+            self.feed_symbol(tones, gaps())
+        if other:
+            self.feed_symbol(other_symbol(self.rng, packet, channel, noise), gaps())
+        if packet.code == HE and not packet.sig_only:
+            for tones in heltf_symbols(self.rng, packet, channel, 6.0):
+                self.feed_symbol(tones, gaps())
+
+    # output
+    def write_files(self):
+        folder = os.path.join(CASE_ROOT, self.name)
+        os.makedirs(folder, exist_ok=True)
+        td = [event.word() for event in self.model.td_events]
+        fd = [event.word() for event in self.model.fd_events]
+        estimates = [word for dump in self.dumps for word in dump]
+        tone_words = [data | (tag << 64) | (int(last) << 84) | (idle << 88) for data, tag, last, idle in self.tones]
+        config = [(address << 32) | value for address, value in self.config]
+        meta = [len(config), len(self.samples), len(tone_words), len(td), len(fd), len(self.dumps),
+                len(self.model.formats), 0]
+        files = {
+            "meta.hex": (meta, 8),
+            "cfg.hex": (config, 11),
+            "smp.hex": (self.samples, 12),
+            "tone.hex": (tone_words, 24),
+            "evt_td.hex": (td, 16),
+            "evt_fd.hex": (fd, 16),
+            "fmt.hex": (self.model.formats, 1),
+            "est.hex": (estimates, 32),
+        }
+        for name, (values, digits) in files.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                for value in values or [0]:
+                    handle.write(f"{value:0{digits}x}\n")
+        print(f"{self.name:13s} samples {len(self.samples):6d}  tones {len(tone_words):6d}  "
+              f"events {len(td):3d} + {len(fd):3d}  formats {len(self.model.formats):2d}  "
+              f"dumps {len(self.dumps):2d}  config {len(config):3d}")
+
+
+# CHECKS
+
+class CaseError(Exception):
+    pass
+
+
+def expect(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+def events_of(case, kind):
+    return [event for event in case.model.td_events if event.kind == kind]
+
+
+# A coarse CFO error of 400 units of 2^-16 turn per 128 samples is 7.6 kHz.
+CFO_TOLERANCE = 400
+
+
+def check_packets(case, starts, packets):
+    detects = events_of(case, DETECT)
+    cfos = events_of(case, CFO)
+    timings = events_of(case, TIMING)
+    expect(len(detects) == len(packets), f"{case.name}: {len(detects)} detects for {len(packets)} packets")
+    expect(len(cfos) == len(packets), f"{case.name}: {len(cfos)} CFO events")
+    expect(len(timings) == len(packets), f"{case.name}: {len(timings)} timing events")
+    kinds = [event.kind for event in case.model.td_events]
+    expect(kinds == [DETECT, CFO, TIMING] * len(packets), f"{case.name}: event order {kinds}")
+    for start, packet, detect, cfo, timing in zip(starts, packets, detects, cfos, timings):
+        if os.environ.get("CASE_TRACE"):
+            print(f"  {packet.describe():22s} detect +{detect.stamp - start} PC {detect.payload} "
+                  f"CFO {cfo.payload} ({packet.cfo * PERIOD / SAMPLE_RATE * 65536:.0f}) "
+                  f"timing +{timing.stamp - start} G {timing.payload}")
+        expect(start + PERIOD < detect.stamp < start + 600, f"{case.name}: detect at {detect.stamp - start}")
+        expected = packet.cfo * PERIOD / SAMPLE_RATE * 65536
+        theta = cfo.payload
+        expect(abs(theta - expected) < CFO_TOLERANCE, f"{case.name}: CFO {theta} against {expected:.0f}")
+        expect(timing.stamp - start in LTF_PEAKS, f"{case.name}: timing at {timing.stamp - start}")
+        expect(timing.payload >= 2 * case.model.field("LTF_PEAK_THR"), f"{case.name}: weak peak {timing.payload}")
+
+
+def check_tones(case, packets):
+    formats = [packet.code for packet in packets]
+    expect(case.model.formats == formats, f"{case.name}: formats {case.model.formats} against {formats}")
+    fd_kinds = [event.kind for event in case.model.fd_events]
+    expected = []
+    for packet in packets:
+        expected.append(FORMAT)
+        if packet.code == HE and not packet.sig_only:
+            expected.append(DONE)
+    expect(fd_kinds == expected, f"{case.name}: frequency-domain events {fd_kinds}")
+    estimated = [packet for packet in packets if packet.code == HE and not packet.sig_only]
+    expect(len(case.dumps) == len(estimated), f"{case.name}: {len(case.dumps)} dumps")
+    for packet, dump in zip(estimated, case.dumps):
+        check_estimates(case, packet, dump)
+
+
+def check_estimates(case, packet, dump):
+    # Smoothed estimates must follow the channel within 10% of its scale, except beside the pilots that
+    # the pilot list cannot hold.
+    inside = set(heltf_tones(packet.bandwidth, True))
+    dropped = heltf_pilots(packet.bandwidth)[PILOT_LIST_ENTRIES:] if packet.streams == 2 else []
+    worst = 0.0
+    for tone in range(-1024, 1024):
+        word = dump[tone % 2048]
+        for pair in range(4):
+            part = (word >> (32 * pair)) & 0xFFFFFFFF
+            value = complex(signed(part, 16), signed(part >> 16, 16))
+            rx, stream = divmod(pair, 2)
+            if tone not in inside or stream >= packet.streams:
+                expect(value == 0, f"{case.name}: tone {tone} of pair {pair} is not zero")
+            elif all(abs(tone - pilot) > 5 for pilot in dropped):
+                worst = max(worst, abs(value - packet.channel.response(rx, stream, tone * TONE_SPACING_4X)))
+    expect(worst < 0.1 * TONE_SCALE, f"{case.name}: estimate error {worst:.0f} for {packet.describe()}")
+    if os.environ.get("CASE_TRACE"):
+        print(f"  {packet.describe():22s} largest estimate error {worst:.0f}")
+
+
+def run_packets(case, packets, other=False, first_start=300):
+    starts = [first_start + number * PACKET_SPACING for number in range(len(packets))]
+    total = starts[-1] + PACKET_SPACING
+    chains = case.build_samples(list(zip(starts, packets)), total)
+    case.feed_samples(quantize_samples(chains))
+    for packet in packets:
+        case.packet_tones(packet, other=other)
+    return starts
+
+
+# CASES
+
+def case_single():
+    case = Case("single", 101)
+    case.configure()
+    packets = [Packet(HE, BW160, size_4x=True, streams=2, amplitude=450, cfo=-35e3)]
+    starts = run_packets(case, packets)
+    check_packets(case, starts, packets)
+    check_tones(case, packets)
+    return case
+
+
+def case_workload():
+    case = Case("workload", 102)
+    case.configure()
+    packets = [
+        Packet(HE, BW160, size_4x=False, streams=1, amplitude=420, cfo=40e3),
+        Packet(HE, BW160, size_4x=True, streams=2, amplitude=380, cfo=-25e3),
+        Packet(VHT, BW80, amplitude=500, cfo=55e3),
+        Packet(HT, BW40, amplitude=1400, cfo=-60e3, echo=0.35),
+        Packet(LEGACY, BW20, amplitude=300, cfo=15e3),
+        Packet(HE, BW80, size_4x=False, streams=2, amplitude=450, cfo=-45e3),
+        Packet(HE, BW20, size_4x=True, streams=1, amplitude=350, cfo=20e3),
+    ]
+    starts = run_packets(case, packets, other=True)
+    check_packets(case, starts, packets)
+    check_tones(case, packets)
+    clipped = sum(1 for word in case.samples if any(
+        unsigned(word >> (12 * part), 12) in (0x7FF, 0x800) for part in range(4)))
+    expect(clipped > 0, "workload: no sample reaches the 12-bit limits")
+
+    # With a DISARM that ends inside the packets, the second STFs trip the detector again.
+    probe = HeAcqModel(strict=False)
+    for address, value in case.config:
+        probe.write(address, value)
+    probe.write(ADDRESS["STF_DISARM"], 1500)
+    for word in case.samples:
+        probe.sample_word(word)
+    extra = sum(event.kind == DETECT for event in probe.td_events) - len(packets)
+    expect(extra >= len([packet for packet in packets if packet.code != LEGACY]),
+           f"workload: only {extra} detects in the second STFs with a short DISARM")
+    return case
+
+
+def case_fmt_stream():
+    case = Case("fmt_stream", 103)
+    case.configure()
+    packets = [Packet(code, bandwidth, sig_only=True) for code, bandwidth in
+               ((HE, BW80), (VHT, BW40), (HT, BW160), (LEGACY, BW20), (HE, BW20))]
+    for packet in packets:
+        channel = ToneChannel(case.rng, TONE_SCALE)
+        for tones in sig_symbols(case.rng, packet, channel, 60.0):
+            case.feed_symbol(tones, 0)
+    check_tones(case, packets)
+    expect(all(idle == 0 for _, _, _, idle in case.tones), "fmt_stream: idle cycles in the stream")
+    return case
+
+
+def case_silence():
+    case = Case("silence", 104)
+    # PMIN must be above 2^(L+2) = 512 for the leak shift of 7.
+    case.configure(leak=7, minimum_power=1024)
+    noise_samples = 2000
+    zero_samples = 4000
+    packet = Packet(HE, BW80, size_4x=False, streams=1, amplitude=400, cfo=25e3)
+    start = 300
+    total = start + PACKET_SPACING
+    chains = case.build_samples([(start, packet)], total)
+    head = case.build_samples([], noise_samples)
+    words = quantize_samples(head) + [0] * zero_samples + quantize_samples(chains)
+    case.feed_samples(words)
+    packet_start = noise_samples + zero_samples + start
+    detects = events_of(case, DETECT)
+    expect(all(event.stamp >= noise_samples + zero_samples for event in detects), "silence: detect in the zeros")
+    check_packets(case, [packet_start], [packet])
+    power = case.model.field("STF_PMIN")
+    expect(power > 1 << (case.model.field("STF_LEAK") + 2), "silence: PMIN below the residue bound")
+
+    # Without PMIN the residues of the same record trip the detector.
+    probe = HeAcqModel()
+    for address, value in case.config:
+        probe.write(address, value)
+    probe.write(ADDRESS["STF_PMIN"], 0)
+    for word in words[:noise_samples + zero_samples]:
+        probe.sample_word(word)
+    expect(any(event.kind == DETECT for event in probe.td_events), "silence: the zeros would not trip the detector")
+    case.packet_tones(packet)
+    check_tones(case, [packet])
+    return case
+
+
+def case_false_detect():
+    case = Case("false_detect", 105)
+    case.configure()
+    burst_start = 300
+    burst_length = 1000
+    gap = 800
+    burst_period = qpsk(case.rng, PERIOD)
+    burst = through_channel(case.rng, np.tile(burst_period, 8)[:burst_length], 450, 10e3, 0.0)
+    packet = Packet(VHT, BW80, amplitude=420, cfo=-30e3)
+    packet_start = burst_start + burst_length + gap
+    total = packet_start + PACKET_SPACING
+    chains = case.build_samples([(burst_start, burst), (packet_start, packet)], total)
+    case.feed_samples(quantize_samples(chains))
+
+    detects = events_of(case, DETECT)
+    expect(len(detects) == 2, f"false_detect: {len(detects)} detects")
+    first, second = detects
+    expect(burst_start < first.stamp < burst_start + burst_length, "false_detect: burst not detected")
+    close = first.stamp + case.model.field("LTF_WSTART") + case.model.field("LTF_WLEN") - 1
+    expect(second.stamp >= close + 4, "false_detect: packet detected before the window closed")
+    expect(second.stamp <= first.stamp + case.model.field("STF_DISARM"), "false_detect: re-armed by DISARM")
+    kinds = [event.kind for event in case.model.td_events]
+    expect(kinds == [DETECT, CFO, DETECT, CFO, TIMING], f"false_detect: events {kinds}")
+    timing = events_of(case, TIMING)[0]
+    expect(timing.stamp - packet_start in LTF_PEAKS, "false_detect: packet timing")
+    burst_peak = max(case.metrics[first.stamp + 1000:close + 1])
+    expect(burst_peak < case.model.field("LTF_PEAK_THR") // 2, f"false_detect: burst window peak {burst_peak}")
+    case.packet_tones(packet)
+    check_tones(case, [packet])
+    return case
+
+
+def case_bw_mix():
+    case = Case("bw_mix", 106)
+    case.configure(coefficients=(608, 256, -48))
+    packets = [
+        Packet(HE, BW20, size_4x=True, streams=1, amplitude=380, cfo=12e3),
+        Packet(HE, BW80, size_4x=False, streams=2, amplitude=420, cfo=-22e3),
+        Packet(HE, BW40, size_4x=True, streams=2, amplitude=360, cfo=33e3),
+        Packet(HE, BW160, size_4x=True, streams=1, amplitude=450, cfo=-18e3),
+        Packet(HE, BW160, size_4x=False, streams=2, amplitude=400, cfo=27e3),
+    ]
+    starts = [300 + number * PACKET_SPACING for number in range(len(packets))]
+    chains = case.build_samples(list(zip(starts, packets)), starts[-1] + PACKET_SPACING)
+    case.feed_samples(quantize_samples(chains))
+    check_packets(case, starts, packets)
+
+    for packet in packets[:-1]:
+        case.packet_tones(packet)
+    last = packets[-1]
+    edges = (515, 509, -509, -515)
+    for tone in edges:
+        expect(all(case.model.estimate_value(pair, tone) != (0, 0) for pair in (0, 2)),
+               f"bw_mix: no old data at tone {tone}")
+
+    # Stale words must not reach the estimates, so the same packet over other old data must give the same dump.
+    probe = copy.deepcopy(case)
+    for pair in range(4):
+        for tone in edges:
+            probe.model.estimates[pair][tone % 2048] = (12345, -12345)
+    probe.packet_tones(last)
+    case.packet_tones(last)
+    expect(probe.dumps[-1] == case.dumps[-1], "bw_mix: old data reaches the 160 MHz 2x estimates")
+    for tone in (-515, 509):
+        expect(all(case.model.estimate_value(pair, tone) != (0, 0) for pair in range(4)),
+               f"bw_mix: edge tone {tone} not filled")
+    check_tones(case, packets)
+    return case
+
+
+def case_pilots():
+    case = Case("pilots", 107)
+    case.configure()
+    packets = [
+        Packet(HE, BW160, size_4x=False, streams=2, amplitude=400, cfo=-28e3),
+        Packet(HE, BW160, size_4x=True, streams=2, amplitude=430, cfo=36e3),
+    ]
+    starts = run_packets(case, packets)
+    check_packets(case, starts, packets)
+    check_tones(case, packets)
+    flagged = sum((tag >> 11) & 1 for _, tag, _, _ in case.tones if (tag >> 12) & 7 == KIND_HELTF)
+    expect(flagged == 2 * 2 * len(heltf_pilots(BW160)), f"pilots: {flagged} flagged tones")
+    expect(len(heltf_pilots(BW160)) == PILOT_LIST_ENTRIES, "pilots: the pilots of 160 MHz fill the list")
+    return case
+
+
+CASES = {
+    "single": case_single,
+    "workload": case_workload,
+    "fmt_stream": case_fmt_stream,
+    "silence": case_silence,
+    "false_detect": case_false_detect,
+    "bw_mix": case_bw_mix,
+    "pilots": case_pilots,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help=" ".join(CASES))
+    arguments = parser.parse_args()
+    unknown = [name for name in arguments.names if name not in CASES]
+    if unknown:
+        parser.error(f"unknown case {' '.join(unknown)}")
+    for name in arguments.names or CASES:
+        try:
+            case = CASES[name]()
+        except CaseError as error:
+            sys.exit(f"case check failed: {error}")
+        case.write_files()
+
+
+if __name__ == "__main__":
+    main()
