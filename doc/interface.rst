@@ -71,8 +71,9 @@ which it is sampled high. From the next edge on they are taken. So a sample offe
 ``rst_n`` ends is dropped and the next one is accepted as sample 0, and an AXI4-Lite request offered in the first
 ``aclk`` cycle after ``s_axi_aresetn`` ends waits, because the ready outputs are still low.
 
-During ``rst_n``: ``tone_tready``, ``evt_tvalid`` and ``tone_fmt_valid`` are low, ``est_data`` is zero and
-``scan_out`` is low. ``tone_tready`` rises within 4 cycles after the reset ends. During ``s_axi_aresetn``:
+Outputs take their reset values within 3 cycles of the first edge at which the reset is sampled low, and keep
+them until the reset ends. During ``rst_n``: ``tone_tready``, ``evt_tvalid`` and ``tone_fmt_valid`` are low,
+``est_data`` is zero and ``scan_out`` is low. ``tone_tready`` rises within 4 cycles after the reset ends. During ``s_axi_aresetn``:
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` are low, and they
 rise (the ready outputs) within 2 ``aclk`` cycles after the reset ends. A reset in the middle of a transfer ends
 it without completion. A transfer that was accepted before the reset is not completed after it.
@@ -90,7 +91,8 @@ A tone is taken when ``tone_tvalid`` and ``tone_tready`` are both high at a cloc
 registered output: it is low during ``rst_n``, while the estimator smooths, and while the HE-LTF capture buffer
 is full; it is high otherwise. Tones of kinds 0 to 3 are taken at one per cycle whenever ``tone_tready`` is high.
 HE-LTF tones may see ``tone_tready`` drop during their symbol while capture writes and estimate reads share an
-SRAM.
+SRAM, and during symbol 1 of a two-stream HE-LTF, where every word is read back and combined (about 9 cycles a
+word).
 
 Cases where tone requests meet:
 

@@ -45,7 +45,7 @@ Both resets are active low, synchronous and registered at the port.
 ========================  ========  ===================================================================  ==============
 reset                     clock     clears                                                               minimum length
 ========================  ========  ===================================================================  ==============
-``rst_n``                 clk       every register of the core domain: sample front, NCO, lag-line fill  4 clk cycles
+``rst_n``                 clk       the state of the core domain: sample front, NCO, lag-line fill       4 clk cycles
                                     count, integrators, detector state, delay lines, peak search,
                                     format detector, estimator, estimate port, event queue, sample
                                     counter, overflow flag
@@ -53,7 +53,9 @@ reset                     clock     clears                                      
                                     reset values)
 ========================  ========  ===================================================================  ==============
 
-Neither reset clears the SRAM contents. While a domain is in reset its ports accept no transfer:
+Neither reset clears the SRAM contents. Pipeline data registers, SRAM capture registers and buffer
+entries have no reset, because they are always written before they are used, so a start from any state
+gives the same outputs once the reset has acted. While a domain is in reset its ports accept no transfer:
 ``tone_tready``, ``evt_tvalid`` and ``tone_fmt_valid`` are low and ``est_data`` reads zero during ``rst_n``,
 and the AXI4-Lite ready and valid outputs are low during ``s_axi_aresetn``.
 
