@@ -201,6 +201,7 @@ module ltf_est (
 
   for (genvar chain = 0; chain < 2; chain++) begin : g_lane
     ltf_est_lane u_lane (
+      .reset          (reset_q),
       .step_clk       (step_clk),
       .read_clk       (read_clk),
       .write_clk      (write_clk),

@@ -49,6 +49,9 @@ module ltf_est_capture (
     Write
   } merge_state_t;
 
+  capture_state_t state_q;
+  capture_state_t state_next;
+
   // TONE BUFFER
   // Eight entries behind a head register, so that the decode of the head tone starts at a flop.
   logic [Depth-1:0][84:0] entry_q;
@@ -130,9 +133,6 @@ module ltf_est_capture (
 
   // The tone port register follows est_room a cycle later and up to four tones are in flight
   // behind it, so room is offered only while five places are free.
-  capture_state_t state_q;
-  capture_state_t state_next;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       est_room <= 1'b0;
@@ -152,11 +152,10 @@ module ltf_est_capture (
   logic        head_last;
   logic [8:0]  head_word;
 
-  // Reserved kinds count as kind 0
   assign head_data = head[63:0];
   assign head_index = head[74:64];
   assign head_pilot = head[75];
-  assign head_kind = (head[78:76] > KindLtf) ? 3'd0 : head[78:76];
+  assign head_kind = (head[78:76] > KindLtf) ? 3'd0 : head[78:76];  // reserved kinds count as 0
   assign head_4x = head[79];
   assign head_number = head[80];
   assign head_two = head[81];
@@ -205,7 +204,7 @@ module ltf_est_capture (
 
   // WORD ASSEMBLY
   merge_state_t merge_q;
-  logic [1:0]   combine_count_q;
+  logic [2:0]   combine_count_q;
   logic         word_valid_q;
   logic [8:0]   word_q;
   logic         word_closed_q;
@@ -259,8 +258,8 @@ module ltf_est_capture (
   end
 
   // SYMBOL-1 MERGE
-  // y0 comes back from the stream-0 pair into the read word, then four cycles combine one tone
-  // each, leaving H0 in the write word and H1 in the read word.
+  // y0 comes back from the stream-0 pair into the read word, then five cycles combine one tone
+  // each through a registered sum, leaving H0 in the write word and H1 in the read word.
   always_ff @(posedge clk) begin
     if (reset) begin
       merge_q <= Free;
@@ -284,9 +283,11 @@ module ltf_est_capture (
           merge_q <= Combine;
         end
         Combine: begin
-          combine_count_q <= combine_count_q + 2'd1;
-          if (combine_count_q == 2'd3) begin
+          if (combine_count_q == 3'd4) begin
+            combine_count_q <= '0;
             merge_q <= Write;
+          end else begin
+            combine_count_q <= combine_count_q + 3'd1;
           end
         end
         Write: begin

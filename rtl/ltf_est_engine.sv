@@ -33,7 +33,9 @@ module ltf_est_engine (
   output logic [31:0]       done_evt_payload
 );
   // A pass walks 2048 tones and 8 empty positions, which keep the two passes apart in the
-  // windows. Positions are counted from the read side; the write side trails by WriteLag steps.
+  // windows. Positions are counted on the read side. A tone reaches the write word 15 steps
+  // after the read of its word plus its place in the word, so a word is written 19 steps after
+  // it was read, in the one step of four that neither reads nor waits for read data.
   localparam logic [11:0] PassEnd = 12'd2055;
   localparam int WriteLag = 19;
   localparam logic [11:0] WriteStart = 12'(2056 - WriteLag);
@@ -123,8 +125,8 @@ module ltf_est_engine (
   logic        in_range;
   logic        pilot_hit;
   logic [5:0]  pilot_ptr_q;
-  logic [11:0] in_q;                     // in(t-1) .. in(t-12) during step t
-  logic [4:0]  pilot_q;
+  logic [12:0] in_q;                     // in(t-1) .. in(t-13) during step t
+  logic [3:0]  pilot_q;
 
   assign tone = {!read_pos_q[10], read_pos_q[9:0]};
   assign tone_live = !read_pos_q[11] && !read_pass_q[1];
@@ -187,8 +189,8 @@ module ltf_est_engine (
       in_q <= '0;
       pilot_q <= '0;
     end else if (step) begin
-      in_q <= {in_q[10:0], in_range};
-      pilot_q <= {pilot_q[3:0], pilot_hit};
+      in_q <= {in_q[11:0], in_range};
+      pilot_q <= {pilot_q[2:0], pilot_hit};
       if (read_pos_q == PassEnd) begin
         pilot_ptr_q <= '0;
       end else if (pilot_hit) begin
@@ -197,16 +199,18 @@ module ltf_est_engine (
     end
   end
 
-  // Pilot repair works on tone t-5, the 2x fill on t-7 and the filter on t-10.
-  assign pilot_repair = pilot_q[4];
+  // In step t pilot repair sums the neighbours of tone t-5, the 2x fill those of t-8, and the
+  // filter takes t-12. The flags leave one step early because every lane and filter keeps its
+  // own copy of them.
+  assign pilot_repair = pilot_q[3];
   assign pilot_near = packet_4x;
-  assign pilot_left_in = packet_4x ? in_q[5] : in_q[6];
-  assign pilot_right_in = packet_4x ? in_q[3] : in_q[2];
+  assign pilot_left_in = packet_4x ? in_q[4] : in_q[5];
+  assign pilot_right_in = packet_4x ? in_q[2] : in_q[1];
   assign fill = !packet_4x && !read_pos_q[0];
   assign fill_left_in = in_q[7];
   assign fill_right_in = in_q[5];
   assign centre_in = in_q[6];
-  assign tap_in = {in_q[7], in_q[8], in_q[9], in_q[10], in_q[11]};
+  assign tap_in = {in_q[8], in_q[9], in_q[10], in_q[11], in_q[12]};
 
   // DONE EVENT
   always_ff @(posedge clk) begin

@@ -1,12 +1,13 @@
 // Symmetric 5-tap smoothing filter for one part (I or Q) of one receive chain.
 module ltf_est_filter (
+  input  logic        reset,
   input  logic        clk,
   input  logic [15:0] tap_left2,
   input  logic [15:0] tap_left1,
   input  logic [15:0] tap_centre,
   input  logic [15:0] tap_right1,
   input  logic [15:0] tap_right2,
-  input  logic [4:0]  tap_in,         // in(m-2) .. in(m+2)
+  input  logic [4:0]  tap_in,         // in(m-2) .. in(m+2) for the next step
   input  logic [11:0] c0,
   input  logic [11:0] c1,
   input  logic [11:0] c2,
@@ -44,6 +45,7 @@ module ltf_est_filter (
   localparam logic [29:0] RoundBias = 30'(1 << 9);
 
   // PRE-ADD
+  logic [4:0]         tap_in_q;
   logic [15:0]        outer1_left;
   logic [15:0]        outer1_right;
   logic [15:0]        outer2_left;
@@ -52,14 +54,22 @@ module ltf_est_filter (
   logic signed [16:0] pair1_q;
   logic signed [16:0] pair2_q;
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tap_in_q <= '0;
+    end else begin
+      tap_in_q <= tap_in;
+    end
+  end
+
   // Taps mirrored at a range edge
-  assign outer1_left = tap_in[1] ? tap_left1 : tap_right1;
-  assign outer1_right = tap_in[3] ? tap_right1 : tap_left1;
-  assign outer2_left = tap_in[0] ? tap_left2 : tap_right2;
-  assign outer2_right = tap_in[4] ? tap_right2 : tap_left2;
+  assign outer1_left = tap_in_q[1] ? tap_left1 : tap_right1;
+  assign outer1_right = tap_in_q[3] ? tap_right1 : tap_left1;
+  assign outer2_left = tap_in_q[0] ? tap_left2 : tap_right2;
+  assign outer2_right = tap_in_q[4] ? tap_right2 : tap_left2;
 
   always_ff @(posedge clk) begin
-    if (tap_in[2]) begin
+    if (tap_in_q[2]) begin
       centre_q <= 17'($signed(tap_centre));
       pair1_q <= $signed(outer1_left) + $signed(outer1_right);
       pair2_q <= $signed(outer2_left) + $signed(outer2_right);
