@@ -135,8 +135,8 @@ Derotation multiplies by ``COS - j SIN``::
     yQ = xQ * COS - xI * SIN
     z  = rq(y, 15, 8)                      (I and Q)
 
-One complex multiplier (four 12 x 12 multipliers, two pipeline stages) serves chain 0 and then chain 1 in the
-cycles between samples.
+Two 12 x 12 multipliers, each split into two pipeline stages, form the four products of chain 0 and then of
+chain 1 over four cycles between samples, with one sine table lookup per sample.
 
 STF autocorrelator
 ~~~~~~~~~~~~~~~~~~
@@ -208,7 +208,8 @@ loads the NCO.
 L-LTF cross-correlator
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each chain has a delay line of 128 taps of 8-bit I/Q. After sample ``n`` is accepted, tap ``k`` holds
+Each chain has a delay line of 128 taps of 8-bit I/Q. The kit's flip-flops have only an inverted output, so
+odd taps hold the inverted sample and the lane muxes undo it; the values below are the true samples. After sample ``n`` is accepted, tap ``k`` holds
 ``z_c[n - k]`` (tap 0 is the newest, zeros until filled after reset). The reference is 128 values ±1±j held in
 eight 32-bit registers ``REF0`` to ``REF7``: for tap ``k``, ``rI = -1`` if bit ``2 * (k mod 16)`` of
 ``REF[k / 16]`` is set (else +1), and ``rQ = -1`` if bit ``2 * (k mod 16) + 1`` is set. Per chain::

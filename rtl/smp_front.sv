@@ -42,7 +42,7 @@ module smp_front (
   end
 
   // SAMPLE ACCEPT
-  logic [6:1] pipe_q;   // cycles after raw_valid
+  logic [7:1] pipe_q;   // cycles after raw_valid
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -52,7 +52,7 @@ module smp_front (
     end else begin
       raw_valid <= smp_valid_q;
       sample_count <= sample_count + 28'(raw_valid);
-      pipe_q <= {pipe_q[5:1], raw_valid};
+      pipe_q <= {pipe_q[6:1], raw_valid};
     end
   end
 
@@ -60,15 +60,14 @@ module smp_front (
   assign raw_index = sample_count;
 
   // NCO
+  // The load compare is registered ahead of the sample, so the table lookup fits in the accept cycle.
   logic        load_pending_q;
   logic [27:0] load_index_q;
   logic [23:0] load_increment_q;
+  logic        load_match_q;
   logic [23:0] phase_q;
   logic [23:0] increment_q;
-  logic [9:0]  address_q;
-  logic        load_now;
-
-  assign load_now = load_pending_q && (sample_count == load_index_q);
+  logic [9:0]  address;
 
   always_ff @(posedge clk) begin
     if (cfo_valid) begin
@@ -80,11 +79,13 @@ module smp_front (
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       load_pending_q <= 1'b0;
+      load_match_q <= 1'b0;
       phase_q <= '0;
       increment_q <= '0;
     end else begin
+      load_match_q <= load_pending_q && (sample_count == load_index_q);
       if (raw_valid) begin
-        if (load_now) begin
+        if (load_match_q) begin
           phase_q <= load_increment_q;
           increment_q <= load_increment_q;
           load_pending_q <= 1'b0;
@@ -98,116 +99,107 @@ module smp_front (
     end
   end
 
+  assign address = load_match_q ? 10'd0 : phase_q[23:14];
+
+  // SINE TABLE
+  // One quarter-wave table gives the sine in the accept cycle and the cosine in the next.
+  // The odd quadrants read it mirrored, and the signs go with the magnitudes to the multipliers.
+  logic [9:0]  address_q;
+  logic [8:0]  table_address;
+  logic        mirror;
+  logic [8:0]  table_index;
+  logic [10:0] table_value;
+  logic [10:0] sine_q;
+  logic [10:0] cosine_q;
+  logic        sine_negative_q;
+  logic        cosine_negative_q;
+
+  assign table_address = pipe_q[1] ? address_q[8:0] : address[8:0];
+  assign mirror = table_address[8] ^ pipe_q[1];
+  assign table_index = mirror ? 9'd256 - 9'(table_address[7:0]) : 9'(table_address[7:0]);
+
+  nco_sine_rom u_sine_rom (
+    .index (table_index),
+    .value (table_value)
+  );
+
   always_ff @(posedge clk) begin
     if (raw_valid) begin
-      address_q <= load_now ? 10'd0 : phase_q[23:14];
-      ltf_index <= sample_count;
+      address_q <= address;
+      sine_q <= table_value;
+      sine_negative_q <= address[9];
+    end
+    if (pipe_q[1]) begin
+      cosine_q <= table_value;
+      cosine_negative_q <= address_q[9] ^ address_q[8];
+    end
+    if (pipe_q[7]) begin
+      ltf_index <= sample_count - 28'd1;
     end
   end
 
-  // SINE TABLE
-  // Quarter-wave table: the odd quadrants read it mirrored, the lower half-turn negates sine.
-  logic [8:0]  sine_index;
-  logic [8:0]  cosine_index;
-  logic [10:0] sine_value;
-  logic [10:0] cosine_value;
-  logic [10:0] sine_magnitude_q;
-  logic [10:0] cosine_magnitude_q;
-  logic        sine_negative_q;
-  logic        cosine_negative_q;
-  logic [11:0] sine_q;
-  logic [11:0] cosine_q;
-
-  assign sine_index = address_q[8] ? 9'd256 - 9'(address_q[7:0]) : 9'(address_q[7:0]);
-  assign cosine_index = address_q[8] ? 9'(address_q[7:0]) : 9'd256 - 9'(address_q[7:0]);
-
-  nco_sine_rom u_sine_rom (
-    .index (sine_index),
-    .value (sine_value)
-  );
-
-  nco_sine_rom u_cosine_rom (
-    .index (cosine_index),
-    .value (cosine_value)
-  );
-
-  always_ff @(posedge clk) begin
-    sine_magnitude_q <= sine_value;
-    cosine_magnitude_q <= cosine_value;
-    sine_negative_q <= address_q[9];
-    cosine_negative_q <= address_q[9] ^ address_q[8];
-  end
-
-  always_ff @(posedge clk) begin
-    sine_q <= sine_negative_q ? -12'(sine_magnitude_q) : 12'(sine_magnitude_q);
-    cosine_q <= cosine_negative_q ? -12'(cosine_magnitude_q) : 12'(cosine_magnitude_q);
-  end
-
   // DEROTATION
-  // One complex multiplier serves chain 0 and then chain 1. Each 12 x 12 product is split at
-  // bit 6 of the table value into two partial products, which are added in the second stage.
+  // Two multipliers form one output part a cycle: chain 0 I and Q, then chain 1 I and Q.
+  // The sample register holds its value until the chain 1 operands are taken.
+  //   yI = xI * COS + xQ * SIN      yQ = xQ * COS - xI * SIN
+  // Each 12 x 11 product is split at bit 6 of the table magnitude into two partial products,
+  // which are added in the second stage.
+  logic               step_chain;
+  logic               step_q_part;
   logic signed [11:0] x_i;
   logic signed [11:0] x_q;
-  logic signed [5:0]  cosine_high;
-  logic signed [6:0]  cosine_low;
-  logic signed [5:0]  sine_high;
-  logic signed [6:0]  sine_low;
-  logic signed [17:0] ic_high_q;
-  logic signed [17:0] ic_low_q;
-  logic signed [17:0] qs_high_q;
-  logic signed [17:0] qs_low_q;
-  logic signed [17:0] qc_high_q;
-  logic signed [17:0] qc_low_q;
-  logic signed [17:0] is_high_q;
-  logic signed [17:0] is_low_q;
-  logic signed [24:0] y_i_q;
-  logic signed [24:0] y_q_q;
+  logic signed [11:0] a1;
+  logic signed [11:0] a2;
+  logic signed [16:0] m1_high_q;
+  logic signed [17:0] m1_low_q;
+  logic signed [16:0] m2_high_q;
+  logic signed [17:0] m2_low_q;
+  logic               negate1_q;
+  logic               negate2_q;
+  logic signed [23:0] first_product;
+  logic signed [23:0] second_product;
+  logic signed [24:0] y_q;
 
-  assign x_i = signed'(pipe_q[4] ? smp_data_q[35:24] : smp_data_q[11:0]);
-  assign x_q = signed'(pipe_q[4] ? smp_data_q[47:36] : smp_data_q[23:12]);
-  assign cosine_high = signed'(cosine_q[11:6]);
-  assign cosine_low = signed'({1'b0, cosine_q[5:0]});
-  assign sine_high = signed'(sine_q[11:6]);
-  assign sine_low = signed'({1'b0, sine_q[5:0]});
+  assign step_chain = pipe_q[4] | pipe_q[5];
+  assign step_q_part = pipe_q[3] | pipe_q[5];
+
+  assign x_i = signed'(step_chain ? smp_data_q[35:24] : smp_data_q[11:0]);
+  assign x_q = signed'(step_chain ? smp_data_q[47:36] : smp_data_q[23:12]);
+  assign a1 = step_q_part ? x_q : x_i;
+  assign a2 = step_q_part ? x_i : x_q;
 
   always_ff @(posedge clk) begin
-    ic_high_q <= 18'(x_i * cosine_high);
-    ic_low_q <= 18'(x_i * cosine_low);
-    qs_high_q <= 18'(x_q * sine_high);
-    qs_low_q <= 18'(x_q * sine_low);
-    qc_high_q <= 18'(x_q * cosine_high);
-    qc_low_q <= 18'(x_q * cosine_low);
-    is_high_q <= 18'(x_i * sine_high);
-    is_low_q <= 18'(x_i * sine_low);
+    m1_high_q <= 17'(a1 * signed'({1'b0, cosine_q[10:6]}));
+    m1_low_q <= 18'(a1 * signed'({1'b0, cosine_q[5:0]}));
+    m2_high_q <= 17'(a2 * signed'({1'b0, sine_q[10:6]}));
+    m2_low_q <= 18'(a2 * signed'({1'b0, sine_q[5:0]}));
+    negate1_q <= cosine_negative_q;
+    negate2_q <= sine_negative_q ^ step_q_part;
   end
 
+  assign first_product = (24'(m1_high_q) <<< 6) + 24'(m1_low_q);
+  assign second_product = (24'(m2_high_q) <<< 6) + 24'(m2_low_q);
+
   always_ff @(posedge clk) begin
-    y_i_q <= ((25'(ic_high_q) + 25'(qs_high_q)) <<< 6) + 25'(ic_low_q) + 25'(qs_low_q);
-    y_q_q <= ((25'(qc_high_q) - 25'(is_high_q)) <<< 6) + 25'(qc_low_q) - 25'(is_low_q);
+    y_q <= (negate1_q ? -25'(first_product) : 25'(first_product))
+         + (negate2_q ? -25'(second_product) : 25'(second_product));
   end
 
   // REQUANTIZATION
   // rq(y, 15, 8): add 2^14, less one for a negative value, shift, then saturate.
-  logic signed [25:0] biased_i;
-  logic signed [25:0] biased_q;
-  logic signed [10:0] shifted_i;
-  logic signed [10:0] shifted_q;
-  logic [7:0]         z_i;
-  logic [7:0]         z_q;
+  logic signed [25:0] biased;
+  logic signed [10:0] shifted;
+  logic [7:0]         z;
 
-  assign biased_i = 26'(y_i_q) + 26'sd16383 + 26'(!y_i_q[24]);
-  assign biased_q = 26'(y_q_q) + 26'sd16383 + 26'(!y_q_q[24]);
-  assign shifted_i = biased_i[25:15];
-  assign shifted_q = biased_q[25:15];
-  assign z_i = (shifted_i > 11'sd127) ? 8'h7f : (shifted_i < -11'sd128) ? 8'h80 : shifted_i[7:0];
-  assign z_q = (shifted_q > 11'sd127) ? 8'h7f : (shifted_q < -11'sd128) ? 8'h80 : shifted_q[7:0];
+  assign biased = 26'(y_q) + 26'sd16383 + 26'(!y_q[24]);
+  assign shifted = biased[25:15];
+  assign z = (shifted > 11'sd127) ? 8'h7f : (shifted < -11'sd128) ? 8'h80 : shifted[7:0];
 
   always_ff @(posedge clk) begin
-    if (pipe_q[5]) begin
-      ltf_data[15:0] <= {z_q, z_i};
-    end
-    if (pipe_q[6]) begin
-      ltf_data[31:16] <= {z_q, z_i};
+    for (int part = 0; part < 4; part++) begin
+      if (pipe_q[4+part]) begin
+        ltf_data[8*part +: 8] <= z;
+      end
     end
   end
 
@@ -215,7 +207,7 @@ module smp_front (
     if (!rst_q) begin
       ltf_valid <= 1'b0;
     end else begin
-      ltf_valid <= pipe_q[6];
+      ltf_valid <= pipe_q[7];
     end
   end
 

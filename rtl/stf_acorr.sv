@@ -36,24 +36,13 @@ module stf_acorr (
   end
 
   // SAMPLE PIPELINE
-  logic [13:1] pipe_q;    // cycles after raw_valid
-  logic [27:0] index_a_q;
-  logic [27:0] index_b_q;
+  logic [15:1] pipe_q;    // cycles after raw_valid
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       pipe_q <= '0;
     end else begin
-      pipe_q <= {pipe_q[12:1], raw_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (raw_valid) begin
-      index_a_q <= raw_index;
-    end
-    if (pipe_q[7]) begin
-      index_b_q <= index_a_q;
+      pipe_q <= {pipe_q[14:1], raw_valid};
     end
   end
 
@@ -98,6 +87,7 @@ module stf_acorr (
   // PRODUCTS
   // Two multipliers form one sum of two products a cycle, in the order
   // power 0, power 1, x * conj(d) I and Q of chain 0, then of chain 1.
+  // The operands are registered ahead of the multipliers.
   logic               step_chain;
   logic               step_power;
   logic               step_cross;
@@ -109,6 +99,11 @@ module stf_acorr (
   logic signed [11:0] b1;
   logic signed [11:0] a2;
   logic signed [11:0] b2;
+  logic signed [11:0] a1_q;
+  logic signed [11:0] b1_q;
+  logic signed [11:0] a2_q;
+  logic signed [11:0] b2_q;
+  logic               cross_q;
   logic signed [17:0] m1_high_q;
   logic signed [17:0] m1_low_q;
   logic signed [17:0] m2_high_q;
@@ -133,11 +128,19 @@ module stf_acorr (
   assign b2 = step_power ? x_q : d_q;
 
   always_ff @(posedge clk) begin
-    m1_high_q <= 18'(a1 * signed'(b1[11:6]));
-    m1_low_q <= 18'(a1 * signed'({1'b0, b1[5:0]}));
-    m2_high_q <= 18'(a2 * signed'(b2[11:6]));
-    m2_low_q <= 18'(a2 * signed'({1'b0, b2[5:0]}));
-    subtract_q <= step_cross;
+    a1_q <= a1;
+    b1_q <= b1;
+    a2_q <= a2;
+    b2_q <= b2;
+    cross_q <= step_cross;
+  end
+
+  always_ff @(posedge clk) begin
+    m1_high_q <= 18'(a1_q * signed'(b1_q[11:6]));
+    m1_low_q <= 18'(a1_q * signed'({1'b0, b1_q[5:0]}));
+    m2_high_q <= 18'(a2_q * signed'(b2_q[11:6]));
+    m2_low_q <= 18'(a2_q * signed'({1'b0, b2_q[5:0]}));
+    subtract_q <= cross_q;
   end
 
   assign first_sum = (25'(m1_high_q) <<< 6) + 25'(m1_low_q);
@@ -156,12 +159,10 @@ module stf_acorr (
   assign product_shifted = product_biased[25:6];
 
   always_ff @(posedge clk) begin
-    if (product_shifted > 20'sd131071) begin
-      input_q <= 18'sh1ffff;
-    end else if (product_shifted < -20'sd131072) begin
-      input_q <= 18'sh20000;
-    end else begin
+    if (product_shifted[19:17] == 3'b000 || product_shifted[19:17] == 3'b111) begin
       input_q <= product_shifted[17:0];
+    end else begin
+      input_q <= {product_shifted[19], {17{!product_shifted[19]}}};
     end
   end
 
@@ -178,7 +179,7 @@ module stf_acorr (
   logic signed [27:0] update;
   logic signed [25:0] update_sat;
 
-  assign turn = |pipe_q[8:3];
+  assign turn = |pipe_q[9:4];
   assign leak_source = turn ? ring_q[1] : ring_q[0];
 
   // rq(A, L, 26) = (A + 2^(L-1) - (A < 0)) >>> L, and A itself for L = 0
@@ -196,7 +197,13 @@ module stf_acorr (
   end
 
   assign update = 28'(ring_q[0]) - 28'(leak_q) + 28'(input_q);
-  assign update_sat = (update > 28'sd33554431) ? 26'sh1ffffff : (update < -28'sd33554432) ? 26'sh2000000 : update[25:0];
+  always_comb begin
+    if (update[27:25] == 3'b000 || update[27:25] == 3'b111) begin
+      update_sat = update[25:0];
+    end else begin
+      update_sat = {update[27], {25{!update[27]}}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -217,7 +224,7 @@ module stf_acorr (
   logic [26:0]        combined_power_q;
 
   always_ff @(posedge clk) begin
-    if (pipe_q[9]) begin
+    if (pipe_q[10]) begin
       combined_power_q <= 27'(ring_q[0]) + 27'(ring_q[1]);
       combined_i_q <= 27'(ring_q[2]) + 27'(ring_q[4]);
       combined_q_q <= 27'(ring_q[3]) + 27'(ring_q[5]);
@@ -225,23 +232,21 @@ module stf_acorr (
   end
 
   // DETECT METRIC
-  // These registers follow the held combine registers, so they need no enable.
+  // These registers follow the held combine registers, so they need no enable. THR * PC is
+  // formed two bits of THR a cycle, high bits first, in the cycles after the combine.
   logic [26:0] abs_i_q;
   logic [26:0] abs_q_q;
-  logic [30:0] thr_low_q;
-  logic [30:0] thr_high_q;
   logic        power_ok_q;
   logic [26:0] larger_q;
   logic [26:0] smaller_q;
-  logic [34:0] thr_product_q;
   logic [26:0] magnitude_q;
+  logic [1:0]  thr_digit;
+  logic [34:0] thr_product_q;
   logic        ratio_ok;
 
   always_ff @(posedge clk) begin
     abs_i_q <= combined_i_q[26] ? 27'(-combined_i_q) : 27'(combined_i_q);
     abs_q_q <= combined_q_q[26] ? 27'(-combined_q_q) : 27'(combined_q_q);
-    thr_low_q <= 31'(combined_power_q) * 31'(cfg_thr[3:0]);
-    thr_high_q <= 31'(combined_power_q) * 31'(cfg_thr[7:4]);
     power_ok_q <= combined_power_q >= cfg_pmin;
   end
 
@@ -253,11 +258,22 @@ module stf_acorr (
       larger_q <= abs_q_q;
       smaller_q <= abs_i_q;
     end
-    thr_product_q <= 35'(thr_low_q) + (35'(thr_high_q) << 4);
+    magnitude_q <= larger_q + (smaller_q >> 1);
+  end
+
+  always_comb begin
+    case (1'b1)
+      pipe_q[11]: thr_digit = cfg_thr[7:6];
+      pipe_q[12]: thr_digit = cfg_thr[5:4];
+      pipe_q[13]: thr_digit = cfg_thr[3:2];
+      default:    thr_digit = cfg_thr[1:0];
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    magnitude_q <= larger_q + (smaller_q >> 1);
+    thr_product_q <= (pipe_q[11] ? 35'd0 : thr_product_q << 2)
+                   + (thr_digit[0] ? 35'(combined_power_q) : 35'd0)
+                   + (thr_digit[1] ? 35'(combined_power_q) << 1 : 35'd0);
   end
 
   assign ratio_ok = {magnitude_q, 8'd0} >= thr_product_q;
@@ -265,8 +281,10 @@ module stf_acorr (
   // ARMING
   // The detector evaluates sample n when it is armed or n has reached armed_from, as a
   // serial-number comparison so that the 28-bit sample count may wrap. The 8 samples after a
-  // detect are never evaluated.
+  // detect are never evaluated. Samples reach the decision in order, so a count of decisions
+  // since reset is the sample index.
   logic        decide;
+  logic [27:0] decide_index_q;
   logic        armed_q;
   logic [3:0]  lockout_q;
   logic [27:0] armed_from_q;
@@ -280,8 +298,8 @@ module stf_acorr (
   logic        close_applies;
   logic [27:0] last_fire_q;
 
-  assign decide = pipe_q[13];
-  assign from_distance = index_b_q - armed_from_q;
+  assign decide = pipe_q[15];
+  assign from_distance = decide_index_q - armed_from_q;
   assign evaluate = armed_q | rearm_pending_q | !from_distance[27];
   assign fire = decide && evaluate && (lockout_q == 4'd0) && ratio_ok && power_ok_q;
 
@@ -299,8 +317,10 @@ module stf_acorr (
       rearm_pending_q <= 1'b0;
       last_fire_q <= '0;
       lockout_q <= '0;
+      decide_index_q <= '0;
     end else begin
       if (decide) begin
+        decide_index_q <= decide_index_q + 28'd1;
         rearm_pending_q <= 1'b0;
       end
       if (decide && lockout_q != 4'd0) begin
@@ -311,8 +331,8 @@ module stf_acorr (
       end
       if (fire) begin
         armed_q <= 1'b0;
-        armed_from_q <= index_b_q + 28'(cfg_disarm) + 28'd1;
-        last_fire_q <= index_b_q;
+        armed_from_q <= decide_index_q + 28'(cfg_disarm) + 28'd1;
+        last_fire_q <= decide_index_q;
         lockout_q <= 4'd8;
       end else begin
         if (decide && evaluate) begin
@@ -335,7 +355,7 @@ module stf_acorr (
     end
   end
 
-  assign det_index = index_b_q;
+  assign det_index = last_fire_q;
   assign det_power = combined_power_q;
 
   // CORDIC
@@ -347,6 +367,7 @@ module stf_acorr (
   logic signed [28:0] cordic_x_shift;
   logic signed [28:0] cordic_y_shift;
   logic [15:0]        angle;
+  logic               y_negative;
 
   always_comb begin
     case (step_q)
@@ -369,6 +390,8 @@ module stf_acorr (
     endcase
   end
 
+  // iteration direction
+  assign y_negative = cordic_y_q[28];
   assign cordic_x_shift = cordic_x_q >>> step_q;
   assign cordic_y_shift = cordic_y_q >>> step_q;
 
@@ -384,15 +407,9 @@ module stf_acorr (
         cordic_z_q <= 16'h0000;
       end
     end else if (busy_q) begin
-      if (!cordic_y_q[28]) begin
-        cordic_x_q <= cordic_x_q + cordic_y_shift;
-        cordic_y_q <= cordic_y_q - cordic_x_shift;
-        cordic_z_q <= cordic_z_q + angle;
-      end else begin
-        cordic_x_q <= cordic_x_q - cordic_y_shift;
-        cordic_y_q <= cordic_y_q + cordic_x_shift;
-        cordic_z_q <= cordic_z_q - angle;
-      end
+      cordic_x_q <= cordic_x_q + (cordic_y_shift ^ {29{y_negative}}) + 29'(y_negative);
+      cordic_y_q <= cordic_y_q + (cordic_x_shift ^ {29{!y_negative}}) + 29'(!y_negative);
+      cordic_z_q <= cordic_z_q + (angle ^ {16{y_negative}}) + 16'(y_negative);
     end
   end
 
