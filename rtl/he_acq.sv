@@ -1,7 +1,7 @@
 // HE preamble acquisition and channel estimator, top level.
 
 module he_acq #(
-  parameter int LANES = 32
+  parameter int LANES = 20
 ) (
   input  logic          clk,
   input  logic          rst_n,

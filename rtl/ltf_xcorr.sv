@@ -1,7 +1,7 @@
 // L-LTF cross-correlator of both chains with the timing peak search.
 
 module ltf_xcorr #(
-  parameter int LANES = 32
+  parameter int LANES = 20
 ) (
   input  logic         clk,
   input  logic         rst_n,
