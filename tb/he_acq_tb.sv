@@ -1,5 +1,3 @@
-`include "he_acq_tb_pkg.sv"
-
 module he_acq_tb;
   import he_acq_tb_pkg::*;
 
@@ -233,6 +231,8 @@ module he_acq_tb;
   int tone_driven_source = SOURCE_OFF;
   longint junk_tone_from = NEVER;
   int random_symbol_left = 0;
+  int random_kind = 0;
+  bit random_heltf = 1'b1;
   logic [19:0] random_tag = '0;
   int random_step = 1;
   int random_gap = 0;
@@ -240,6 +240,8 @@ module he_acq_tb;
   longint symbol1_end_edge = -1000;
   longint symbol2_end_edge = -1000;
   longint smoothing_ready_edge = -1;
+  bit filler_tones = 1'b0;
+  int filler_offered = 0;
 
   // HE-LTF CAPTURE IMAGE (pair P in bits 32P+31:32P)
   logic [127:0] image [0:TONES_PER_DUMP-1];
@@ -293,6 +295,7 @@ module he_acq_tb;
   longint events_popped = 0;
   longint detects_popped = 0;
   longint last_detect_stamp = -1;
+  logic [31:0] last_detect_power = '0;
   longint drain_pops = 0;
 
   // AXI4-LITE
@@ -344,7 +347,7 @@ module he_acq_tb;
   logic [31:0] s_axi_rdata_s = '0;
   logic [1:0] s_axi_rresp_s = '0;
 
-  // VERDICT
+  // REPORTING
   function automatic void finish_run();
     if (finished) return;
     finished = 1'b1;
@@ -403,9 +406,7 @@ module he_acq_tb;
     s_axi_rresp_s = s_axi_rresp;
   end
 
-  // ======================================================================
-  // MONITOR: every check of the core domain, at the edge that samples it
-  // ======================================================================
+  // MONITOR
 
   function automatic void on_core_reset_start();
     accepted_samples = 0;
@@ -753,6 +754,7 @@ module he_acq_tb;
     if (kind == EVENT_DETECT) begin
       detects_popped++;
       last_detect_stamp = event_stamp(value);
+      last_detect_power = value[31:0];
     end
     if (kind == EVENT_DONE) on_done();
     if (case_check == CHECK_NONE || cycle >= case_stop_edge) return;
@@ -796,9 +798,7 @@ module he_acq_tb;
     end
   end
 
-  // ======================================================================
-  // DRIVERS: inputs for the coming edge, set half a cycle ahead of it
-  // ======================================================================
+  // DRIVERS
 
   function automatic bit core_reset_covers(longint when);
     return when >= core_reset_from && when <= core_reset_until;
@@ -840,12 +840,16 @@ module he_acq_tb;
   function automatic void next_random_tone();
     logic [10:0] index;
     if (random_symbol_left == 0) begin
-      random_symbol_left = $urandom_range(1, 40);
+      // short packets: L-SIG, symbol 1, symbol 2, now and then another kind (an HE-LTF starts smoothing)
+      random_kind = random_kind >= KIND_SYMBOL2 || random_kind < KIND_LSIG ? KIND_LSIG : random_kind + 1;
+      if (random_kind == KIND_LSIG && $urandom_range(0, 5) == 0)
+        random_kind = random_heltf && $urandom_range(0, 3) != 0 ? KIND_HELTF : $urandom_range(0, 1) * 5;
+      random_symbol_left = random_kind == KIND_HELTF ? $urandom_range(1, 40) : $urandom_range(1, 12);
       random_step = $urandom_range(1, 2);
       random_tag = $urandom;
-      random_tag[14:12] = 3'($urandom_range(0, 5));
+      random_tag[14:12] = 3'(random_kind);
       random_tag[10:0] = 11'($urandom_range(0, 2047 - 2 * 40) - 1024);
-      random_gap = $urandom_range(0, 20);
+      random_gap = $urandom_range(0, 12);
     end else begin
       random_gap = $urandom_range(0, 1) * $urandom_range(0, 3);
     end
@@ -856,6 +860,24 @@ module he_acq_tb;
     tone_tlast = random_symbol_left == 1;
     random_tag[10:0] = index + 11'(random_step);
     random_symbol_left--;
+  endfunction
+
+  // A tone that must wait while the estimator smooths and is then taken and ignored: kind 0, or an HE-LTF
+  // symbol number 1 with no open two-symbol capture.
+  function automatic void offer_filler();
+    tone_tvalid = 1'b1;
+    tone_tdata = {$urandom, $urandom};
+    tone_tuser = {9'($urandom), 11'($urandom)};
+    tone_tuser[14:12] = 3'(filler_offered % 2 == 0 ? KIND_OTHER : KIND_HELTF);
+    tone_tuser[16] = 1'b1;
+    tone_tuser[17] = 1'b0;
+    tone_tlast = 1'b1;
+    tone_driven_source = SOURCE_JUNK;
+  endfunction
+
+  function automatic bit smoothing_open(longint upcoming);
+    return holding && captures_ended > 0 && dones_seen < captures_ended
+           && upcoming >= capture_end_edge[captures_ended - 1] + SMOOTHING_MARGIN;
   endfunction
 
   function automatic void drive_tones(longint upcoming);
@@ -870,6 +892,10 @@ module he_acq_tb;
     end
     case (tone_source)
       SOURCE_CASE: begin
+        if (filler_tones && !tone_tvalid && smoothing_open(upcoming) && filler_offered < captures_ended) begin
+          offer_filler();
+          filler_offered = captures_ended;
+        end
         if (!tone_tvalid && !holding && tone_index < n_tones && upcoming < case_stop_edge) begin
           if (tone_idle_index != tone_index) begin
             tone_idle_index = tone_index;
@@ -912,11 +938,6 @@ module he_acq_tb;
       end
       default: tone_tvalid = 1'b0;
     endcase
-  endfunction
-
-  function automatic bit smoothing_open(longint upcoming);
-    return holding && captures_ended > 0 && dones_seen < captures_ended
-           && upcoming >= capture_end_edge[captures_ended - 1] + SMOOTHING_MARGIN;
   endfunction
 
   function automatic void drive_estimates(longint upcoming);
@@ -970,9 +991,7 @@ module he_acq_tb;
     evt_tready = !evt_hold && (!evt_random || $urandom_range(0, 99) < evt_ready_percent);
   end
 
-  // ======================================================================
-  // AXI4-LITE: monitor and master, both clocked by the bench's copy of aclk
-  // ======================================================================
+  // AXI4-LITE
 
   always @(posedge bench_aclk) begin
     bit first_high;
@@ -1246,9 +1265,7 @@ module he_acq_tb;
     while (background_running) @(negedge clk);
   endtask
 
-  // ======================================================================
   // CASES
-  // ======================================================================
 
   task automatic load_case(input string name);
     string folder = {case_dir, "/", name, "/"};
@@ -1369,9 +1386,7 @@ module he_acq_tb;
     note($sformatf("case %s finished", case_name));
   endtask
 
-  // ======================================================================
   // SCENARIO HELPERS
-  // ======================================================================
 
   task automatic wait_until(input longint when);
     while (cycle < when) @(negedge clk);
@@ -1440,9 +1455,7 @@ module he_acq_tb;
     register_check(address);
   endtask
 
-  // ======================================================================
   // RUNS
-  // ======================================================================
 
   task automatic run_case_alone(input string name);
     start_case(name, CHECK_EXACT, 1'b0);
@@ -1450,6 +1463,7 @@ module he_acq_tb;
   endtask
 
   task automatic run_rst_core();
+    logic [31:0] status;
     int point;
     int index;
     longint start;
@@ -1459,8 +1473,12 @@ module he_acq_tb;
       background_axi();
     join_none
     point = $urandom_range(n_samples / 10, n_samples * 6 / 10);
+    while (sample_next < point - 4000) @(negedge clk);
+    evt_hold = 1'b1;
     while (sample_next < point) @(negedge clk);
     stop_background();
+    status_read(status);
+    note($sformatf("STATUS 0x%08h before rst_n", status));
     sample_source = SOURCE_OFF;
     @(negedge clk);
     start = last_sample_edge + 3 + $urandom_range(0, 2);
@@ -1480,6 +1498,7 @@ module he_acq_tb;
     register_check(writable_register(index).address);
     if (axi_handshakes_in_core_reset == 0) report_error("no AXI4-Lite transfer taken while rst_n was asserted");
     check_after_core_reset(start + CORE_RESET_CYCLES);
+    evt_hold = 1'b0;
     start_case("single", CHECK_EXACT, 1'b1);
     finish_case();
   endtask
@@ -1563,10 +1582,15 @@ module he_acq_tb;
       join_none
       sample_source = SOURCE_RANDOM;
       tone_source = SOURCE_RANDOM;
+      random_heltf = phase % 2 == 1;
       random_reads = 1'b1;
       evt_random = 1'b1;
       wait_cycles($urandom_range(300, 2500));
+      evt_hold = 1'b1;
+      wait_cycles($urandom_range(500, 1500));
       stop_background();
+      status_read(data);
+      note($sformatf("STATUS 0x%08h before the resets", data));
       sample_source = SOURCE_OFF;
 
       // a write and a read in flight, then both resets from a chosen phase of the transfer
@@ -1601,6 +1625,7 @@ module he_acq_tb;
       tone_source = SOURCE_OFF;
       random_reads = 1'b0;
       evt_random = 1'b0;
+      evt_hold = 1'b0;
       wait_cycles(64);
       check_all_registers(1'b1);
     end
@@ -1670,11 +1695,21 @@ module he_acq_tb;
 
   task automatic run_est_smoothing();
     smooth_reads = 1'b1;
+    filler_tones = 1'b1;
     smooth_read_percent = $urandom_range(30, 70);
     start_case("workload", CHECK_EXACT, 1'b0);
     finish_case();
     if (smooth_reads_checked == 0) report_error("no estimate read fell inside smoothing");
+    if (filler_offered != n_dumps) report_error($sformatf("%0d tones offered during smoothing, expected %0d", filler_offered, n_dumps));
     note($sformatf("%0d reads checked during smoothing", smooth_reads_checked));
+  endtask
+
+  // rst_n alone, so that the next play starts from sample 0 with cleared integrators
+  task automatic fresh_core();
+    longint start = cycle + 4;
+    core_reset_from = start;
+    core_reset_until = start + CORE_RESET_CYCLES;
+    wait_until(start + CORE_RESET_CYCLES + TREADY_RECOVERY + 4);
   endtask
 
   task automatic play_samples(input int stop);
@@ -1698,6 +1733,7 @@ module he_acq_tb;
     int other;
     int first_detect;
     int decay;
+    logic [26:0] power;
     longint detects;
     longint replay_start;
     logic [11:0] address;
@@ -1747,19 +1783,38 @@ module he_acq_tb;
     shadow_apply(writable_register(index).address, value, 4'hF);
     register_check(writable_register(index).address);
 
-    // REARM with a packet: detect, stay disarmed through a replay, re-arm, detect the next replay
+    // PMIN at the detect's own power keeps the detect, one above moves it
     load_case("single");
     program_case(1'b1);
-    register_write(STF_DISARM_ADDRESS, 32'hFFFF);
-    register_write(LTF_PEAK_THR_ADDRESS, 32'h0);
     first_detect = -1;
-    for (int i = n_td - 1; i >= 0; i--) if (event_type(case_td[i]) == EVENT_DETECT) first_detect = int'(event_stamp(case_td[i]));
+    for (int i = n_td - 1; i >= 0; i--)
+      if (event_type(case_td[i]) == EVENT_DETECT) begin
+        first_detect = int'(event_stamp(case_td[i]));
+        power = case_td[i][26:0];
+      end
     if (first_detect < 0) begin
       report_error("case single has no detect event");
       return;
     end
     decay = (1 << shadow_value(STF_LEAK_ADDRESS)) * 12 + 64;
-    watchdog_cycle = cycle + 10 * SAMPLE_SPACING * (first_detect + 64 + decay) + 200000;
+    watchdog_cycle = cycle + 10 * SAMPLE_SPACING * (first_detect + 64 + decay) + 300000;
+    for (int above = 0; above < 2; above++) begin
+      fresh_core();
+      register_write(STF_PMIN_ADDRESS, power + above);
+      detects = detects_popped;
+      play_samples(first_detect + 64 > n_samples ? n_samples : first_detect + 64);
+      if (above == 0 && (detects_popped == detects || last_detect_stamp != first_detect || last_detect_power != power))
+        report_error($sformatf("with PMIN equal to the detect power %0d: detect at %0d with power %0d, expected at %0d",
+                               power, last_detect_stamp, last_detect_power, first_detect));
+      if (above == 1 && detects_popped != detects && last_detect_stamp <= first_detect)
+        report_error($sformatf("with PMIN one above the detect power %0d: detect at %0d", power, last_detect_stamp));
+    end
+
+    // REARM with a packet: detect, stay disarmed through a replay, re-arm, detect the next replay
+    program_case(1'b1);
+    register_write(STF_DISARM_ADDRESS, 32'hFFFF);
+    register_write(LTF_PEAK_THR_ADDRESS, 32'h0);
+    fresh_core();
     detects = detects_popped;
     play_samples(first_detect + 64 > n_samples ? n_samples : first_detect + 64);
     if (detects_popped != detects + 1 || last_detect_stamp != first_detect)
@@ -1796,9 +1851,7 @@ module he_acq_tb;
     if (status != STATUS_AFTER_RESET) report_error($sformatf("STATUS reads 0x%08h after rst_n", status));
   endtask
 
-  // ======================================================================
   // MAIN
-  // ======================================================================
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";

@@ -5,6 +5,7 @@ package he_acq_tb_pkg;
   localparam logic [11:0] CTRL_ADDRESS = 12'h004;
   localparam logic [11:0] STATUS_ADDRESS = 12'h008;
   localparam logic [11:0] STF_LEAK_ADDRESS = 12'h010;
+  localparam logic [11:0] STF_PMIN_ADDRESS = 12'h018;
   localparam logic [11:0] STF_DISARM_ADDRESS = 12'h01C;
   localparam logic [11:0] LTF_PEAK_THR_ADDRESS = 12'h028;
   localparam logic [31:0] ID_VALUE = 32'h4841_0100;
