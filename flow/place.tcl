@@ -1,0 +1,18 @@
+source flow/common.tcl
+open_stage 2_floorplan
+read_constraints
+protect_cells
+set_parasitics
+
+# SLICES
+source flow/he_acq/slice.tcl
+save_stage 3_1_slice
+lap slice
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+save_stage 3_2_global
+lap global_placement
