@@ -241,7 +241,7 @@ greater value replaces it with its sample index, so the first of equal maxima wi
 - otherwise no event is emitted, and the detector is re-armed as stated above.
 
 A new detect while a window is open abandons that window without an event or a re-arm and opens a new one.
-This can happen only after a re-arm by ``CTRL.REARM``. A detect at the last sample of an open window lets that
+This happens after a re-arm by ``CTRL.REARM``, or when ``DISARM`` ends before the window closes. A detect at the last sample of an open window lets that
 window close first, with its event or re-arm, and then opens the new one.
 
 Format detector
@@ -265,7 +265,7 @@ Each used tone is requantized, ``t_c = rq(tone_c, 4, 12)``, for both chains.
 - Symbols 1 and 2. While the decision is open, each used tone whose valid bit is set is multiplied by the
   stored L-SIG tone ``L`` of the same index and the products are accumulated over the symbol::
 
-      u  = sum over chains of t_c * conj(L_c)          (25-bit I and Q)
+      u  = sum over chains of t_c * conj(L_c)          (26-bit I and Q)
       S  = sum of uI            (signed)
       AI = sum of |uI|,   AQ = sum of |uQ|               (32-bit accumulators, cleared at the symbol's first tone)
 

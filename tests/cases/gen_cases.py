@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(CASE_ROOT, "..", "..", "model"))
 
 from he_acq_model import (ADDRESS, CFO, DETECT, DONE, FORMAT, HE, HT, KIND_HELTF, KIND_LSIG, KIND_OTHER,  # noqa: E402
                           KIND_SYMBOL1, KIND_SYMBOL2, LEGACY, PILOT_LIST_ENTRIES, TIMING, VHT, HeAcqModel,
-                          pack_tag, signed, unsigned)
+                          pack_tag, rq, signed, unsigned)
 
 SAMPLE_RATE = 160e6
 PERIOD = 128
@@ -85,7 +85,7 @@ FORMAT_NAMES = {LEGACY: "legacy", HT: "HT", VHT: "VHT", HE: "HE"}
 
 class Packet:
     def __init__(self, code, bandwidth=BW20, size_4x=False, streams=1, amplitude=400.0, cfo=30e3, echo=0.25,
-                 flag_pilots=True, sig_only=False):
+                 flag_pilots=True, sig_only=False, symbol1_tag=None):
         self.code = code
         self.bandwidth = bandwidth
         self.size_4x = size_4x
@@ -95,6 +95,7 @@ class Packet:
         self.echo = echo
         self.flag_pilots = flag_pilots
         self.sig_only = sig_only
+        self.symbol1_tag = symbol1_tag
 
     def describe(self):
         text = f"{FORMAT_NAMES[self.code]} {BANDWIDTH_MHZ[self.bandwidth]} MHz"
@@ -231,6 +232,10 @@ def heltf_symbols(rng, packet, channel, noise):
     count = packet.streams - 1
     symbols = []
     for number in range(packet.streams):
+        size_4x, bandwidth = packet.size_4x, packet.bandwidth
+        flagged_tones = pilots if packet.flag_pilots else set()
+        if number == 1 and packet.symbol1_tag is not None:
+            size_4x, bandwidth, flagged_tones = packet.symbol1_tag
         tones = []
         for tone in heltf_tones(packet.bandwidth, packet.size_4x):
             frequency = tone * TONE_SPACING_4X
@@ -247,8 +252,7 @@ def heltf_symbols(rng, packet, channel, noise):
                         value = first + second if number == 0 else -first + second
                 value += noise * (rng.standard_normal() + 1j * rng.standard_normal())
                 parts.append(value)
-            flagged = tone in pilots and packet.flag_pilots
-            tag = pack_tag(tone, flagged, KIND_HELTF, int(packet.size_4x), number, count, packet.bandwidth)
+            tag = pack_tag(tone, tone in flagged_tones, KIND_HELTF, int(size_4x), number, count, bandwidth)
             tones.append((tag, parts))
         symbols.append(tones)
     return symbols
@@ -264,6 +268,14 @@ def tone_data(parts):
     return data
 
 
+def detect_condition(model):
+    combined_i = model.stf_i[0] + model.stf_i[1]
+    combined_q = model.stf_q[0] + model.stf_q[1]
+    power = model.stf_power[0] + model.stf_power[1]
+    magnitude = max(abs(combined_i), abs(combined_q)) + (min(abs(combined_i), abs(combined_q)) >> 1)
+    return 256 * magnitude >= model.field("STF_THR") * power and power >= model.field("STF_PMIN")
+
+
 # CASE BUILDER
 
 class Case:
@@ -274,6 +286,7 @@ class Case:
         self.config = []
         self.samples = []
         self.metrics = []
+        self.conditions = []
         self.tones = []
         self.dumps = []
         self.packets = []
@@ -286,7 +299,7 @@ class Case:
         self.model.write(address, value)
         self.config.append((address, value))
 
-    def configure(self, leak=5, minimum_power=4096, coefficients=(448, 224, 64)):
+    def configure(self, leak=5, minimum_power=4096, coefficients=(448, 224, 64), repeat_threshold=12):
         self.write("STF_LEAK", leak)
         self.write("STF_THR", 128)
         self.write("STF_PMIN", minimum_power)
@@ -297,7 +310,7 @@ class Case:
         for word, value in enumerate(self.reference_words()):
             self.write(f"REF{word}", value)
         self.write("FMT_PRI", unsigned(PRIMARY, 11))
-        self.write("FMT_REPTHR", 12)
+        self.write("FMT_REPTHR", repeat_threshold)
         for name, value in zip(("EST_C0", "EST_C1", "EST_C2"), coefficients):
             self.write(name, unsigned(value, 12))
         for bandwidth in range(4):
@@ -342,6 +355,7 @@ class Case:
             self.model.sample_word(word)
             self.samples.append(word)
             self.metrics.append(self.model.last_metric)
+            self.conditions.append(detect_condition(self.model))
 
     # tones
     def feed_symbol(self, tones, idle_first, idle_rest=0):
@@ -478,6 +492,23 @@ def check_estimates(case, packet, dump):
         print(f"  {packet.describe():22s} largest estimate error {worst:.0f}")
 
 
+class LateTagModel(HeAcqModel):
+    # A capture that also takes its fields ("fields") or its pilots ("pilots") from the tags of symbol 1
+    fault = None
+
+    def _start_symbol(self, key, fields):
+        super()._start_symbol(key, fields)
+        if self.fault == "fields" and key == (KIND_HELTF, 1) and not self.ignore_symbol:
+            self.capture.update(size=fields["size"], count=fields["count"], bandwidth=fields["bandwidth"])
+
+    def _capture_tone(self, fields, tone):
+        capture = self.capture
+        if (self.fault == "pilots" and not self.ignore_symbol and capture is not None
+                and capture["state"] == "symbol1" and fields["pilot"] and len(capture["pilots"]) < PILOT_LIST_ENTRIES):
+            capture["pilots"].append(fields["index"])
+        super()._capture_tone(fields, tone)
+
+
 def run_packets(case, packets, other=False, first_start=300):
     starts = [first_start + number * PACKET_SPACING for number in range(len(packets))]
     total = starts[-1] + PACKET_SPACING
@@ -486,6 +517,245 @@ def run_packets(case, packets, other=False, first_start=300):
     for packet in packets:
         case.packet_tones(packet, other=other)
     return starts
+
+
+# FORMAT BOUNDARIES
+# Boundary packets carry chosen requantized values (t = rq(tone, 4, 12)) on the primary 20 MHz tones of both
+# chains. The packets of one set share their L-SIG and every tone but the fine tone, which sets the margin exactly,
+# so a change that moves the margin of one packet of the set moves the others the same way and takes one of them
+# across its boundary. The margins are D = AQ - AI (HT after symbol 1, VHT after symbol 2) and
+# E = 16 S - REPTHR (AI + AQ) (HE), each met exactly and missed by one.
+
+BOUNDARY_REPTHR = 13  # odd, so that 16 S can fall short of REPTHR (AI + AQ) by exactly one
+BOUNDARY_INDICES, BOUNDARY_PILOT = sig_tones(BW20)
+BOUNDARY_DATA = [index for index in BOUNDARY_INDICES if not BOUNDARY_PILOT[index]]
+FINE_TONE = PRIMARY + 13
+FULL_RANGE_TONES = [PRIMARY + offset for offset in (-24, -17, -9, -2, 4, 11, 18, 25)]
+
+
+def balance_margin(sum_real, abs_real, abs_imag):
+    return abs_imag - abs_real
+
+
+def repeat_margin(sum_real, abs_real, abs_imag):
+    return 16 * sum_real - BOUNDARY_REPTHR * (abs_real + abs_imag)
+
+
+def tone_margin(margin, product):
+    return margin(product[0], abs(product[0]), abs(product[1]))
+
+
+def model_margin(model, margin):
+    return margin(model.sum_real, model.abs_real, model.abs_imag)
+
+
+def tone_product(received, stored):
+    product_i = 0
+    product_q = 0
+    for chain in range(2):
+        t_i, t_q = received[2 * chain], received[2 * chain + 1]
+        l_i, l_q = stored[2 * chain], stored[2 * chain + 1]
+        product_i += t_i * l_i + t_q * l_q
+        product_q += t_q * l_i - t_i * l_q
+    return product_i, product_q
+
+
+def component_pair(rng, low, high):
+    while True:
+        first, second = (int(rng.integers(low, high + 1)) * int(rng.choice([-1, 1])) for _ in range(2))
+        if abs(first) != abs(second):
+            return first, second
+
+
+# Symbol factors are Gaussian integers. A product of factor w keeps its shape exactly, so D is zero for the
+# quadrature factors and E is zero for 13 +- 3j.
+def quadrature_factor(rng):
+    return complex(rng.choice([-1, 1]), rng.choice([-1, 1]))
+
+
+def repeat_factor(rng):
+    return complex(13, 3 * rng.choice([-1, 1]))
+
+
+def real_factor(rng):
+    return complex(rng.choice([-1, 1]), 0)
+
+
+def pilot_values(rng):
+    return tuple(int(value) for value in rng.integers(-2048, 2048, 4))
+
+
+def scaled_values(rng, channel, factor, full_range):
+    # The largest scale takes the tone close to full range.
+    products = [value * factor for value in channel]
+    largest = 2047 // int(max(max(abs(value.real), abs(value.imag)) for value in products))
+    scale = largest if full_range else int(rng.integers(1, largest + 1))
+    return tuple(int(part * scale) for value in products for part in (value.real, value.imag))
+
+
+def distinct_parts(values):
+    return all(values[part] and abs(values[part]) != abs(values[part + 1]) for part in (0, 2))
+
+
+def fine_product(margin, need, base, sign):
+    # The margin is a(uI) + b |uQ|, so |uQ| follows from uI where it divides out.
+    slope = margin(0, 0, 1)
+    for product_i in range(base, base + 64):
+        rest = need - margin(product_i, abs(product_i), 0)
+        if rest % slope == 0 and rest // slope >= 100:
+            return product_i, sign * (rest // slope)
+    raise CaseError(f"fmt_stream: no fine tone for margin {need}")
+
+
+def boundary_set(rng, symbols):
+    # symbols: (factor, margin, targets) of symbols 1 and 2, targets None for no exact margin
+    stored = {index: pilot_values(rng) for index in BOUNDARY_INDICES}
+    received = [{index: pilot_values(rng) for index in BOUNDARY_INDICES} for _ in symbols]
+
+    # L-SIG = channel times a scale, later symbols = channel times the symbol factor and a scale
+    for index in BOUNDARY_DATA:
+        if index == FINE_TONE:
+            continue
+        full_range = index in FULL_RANGE_TONES
+        while True:
+            channel = [complex(*component_pair(rng, 1, 120)) for _ in range(2)]
+            values = [scaled_values(rng, channel, 1, full_range)]
+            values += [scaled_values(rng, channel, factor(rng), full_range) for factor, _, _ in symbols]
+            if all(distinct_parts(tone) for tone in values):
+                break
+        stored[index] = values[0]
+        for symbol, tone in zip(received, values[1:]):
+            symbol[index] = tone
+    stored[FINE_TONE] = (0, 1, 1, 0)
+
+    # fine tone
+    # With L = (0, 1) on chain 0 and (1, 0) on chain 1 its product is (t0Q + t1I, t1Q - t0I).
+    variants = []
+    for symbol, (_, margin, targets) in zip(received, symbols):
+        if targets is None:
+            symbol[FINE_TONE] = pilot_values(rng)
+            variants.append([symbol])
+            continue
+        rest = sum(tone_margin(margin, tone_product(symbol[index], stored[index]))
+                   for index in BOUNDARY_DATA if index != FINE_TONE)
+        if margin is balance_margin:
+            base = int(rng.integers(600, 1400)) * int(rng.choice([-1, 1]))
+        else:
+            base = int(rng.integers(1500, 2500))
+        sign = int(rng.choice([-1, 1]))
+        products = [fine_product(margin, target - rest, base, sign) for target in targets]
+        chain0 = [products[0][1] // -2 + int(rng.integers(-40, 40)), products[0][0] // 2 + int(rng.integers(-40, 40))]
+        while not all(distinct_parts(chain0 + [product_i - chain0[1], product_q + chain0[0]])
+                      for product_i, product_q in products):
+            chain0[0] += 1
+        group = []
+        for product_i, product_q in products:
+            variant = dict(symbol)
+            variant[FINE_TONE] = (chain0[0], chain0[1], product_i - chain0[1], product_q + chain0[0])
+            group.append(variant)
+        variants.append(group)
+    for symbol in [stored] + [variant for group in variants for variant in group]:
+        expect(all(-2048 <= value <= 2047 for values in symbol.values() for value in values),
+               "fmt_stream: boundary tone out of range")
+    return stored, variants
+
+
+def boundary_packets(rng):
+    lsig, ((first_ht, first_open), (second_vht, second_legacy)) = boundary_set(
+        rng, [(quadrature_factor, balance_margin, (1, 0)), (quadrature_factor, balance_margin, (1, 0))])
+    repeated, ((first_he, first_short), (second_plain,)) = boundary_set(
+        rng, [(repeat_factor, repeat_margin, (0, -1)), (real_factor, None, None)])
+
+    # per set: code, requantized symbols, (symbol, margin, value) to check
+    return [
+        [(HT, (lsig, first_ht, second_legacy), [(1, balance_margin, 1)]),
+         (VHT, (lsig, first_open, second_vht), [(1, balance_margin, 0), (2, balance_margin, 1)]),
+         (LEGACY, (lsig, first_open, second_legacy), [(1, balance_margin, 0), (2, balance_margin, 0)])],
+        [(HE, (repeated, first_he, second_plain), [(1, repeat_margin, 0)]),
+         (LEGACY, (repeated, first_short, second_plain), [(1, repeat_margin, -1)])],
+    ]
+
+
+def raw_part(rng, value):
+    # any 16-bit input that requantizes to the value, ties and saturation included
+    choices = [raw for raw in range(max(16 * value - 24, -32768), min(16 * value + 24, 32767) + 1)
+               if rq(raw, 4, 12) == value]
+    return int(rng.choice(choices))
+
+
+def pack_parts(parts):
+    data = 0
+    for number, part in enumerate(parts):
+        data |= unsigned(part, 16) << (16 * number)
+    return data
+
+
+BOUNDARY_TAGS = [{index: pack_tag(index, BOUNDARY_PILOT[index], kind) for index in BOUNDARY_INDICES}
+                 for kind in (KIND_LSIG, KIND_SYMBOL1, KIND_SYMBOL2)]
+
+
+def boundary_formats(config, packets):
+    model = HeAcqModel()
+    for address, value in config:
+        model.write(address, value)
+    for raw_symbols in packets:
+        for tags, raw in zip(BOUNDARY_TAGS, raw_symbols):
+            for index in BOUNDARY_INDICES:
+                model.tone(tags[index], pack_parts(raw[index]), index == BOUNDARY_INDICES[-1])
+    return model.formats
+
+
+def check_boundaries(case, families):
+    # families: the raw values of the packets of each boundary set
+    baselines = [boundary_formats(case.config, packets) for packets in families]
+    names = ("L-SIG", "symbol 1", "symbol 2")
+    parts = ("chain 0 I", "chain 0 Q", "chain 1 I", "chain 1 Q")
+
+    def moves(symbol, change):
+        # Apply change to the requantized values of one symbol in every packet, as a fault would.
+        for baseline, packets in zip(baselines, families):
+            changed = []
+            for raw_symbols in packets:
+                raw_symbols = list(raw_symbols)
+                raw = dict(raw_symbols[symbol])
+                for index in BOUNDARY_DATA:
+                    values = change(index, raw[index])
+                    if values is not None:
+                        raw[index] = tuple(16 * value for value in values)
+                raw_symbols[symbol] = raw
+                changed.append(raw_symbols)
+            if boundary_formats(case.config, changed) != baseline:
+                return True
+        return False
+
+    # one LSB of one value
+    for symbol in range(3):
+        for tone in BOUNDARY_DATA:
+            for part in range(4):
+                for step in (-1, 1):
+                    def change(index, raw):
+                        values = [rq(value, 4, 12) for value in raw]
+                        if index != tone or not -2048 <= values[part] + step <= 2047:
+                            return None
+                        values[part] += step
+                        return values
+                    expect(moves(symbol, change), f"fmt_stream: {step:+d} on {parts[part]} of {names[symbol]} "
+                           f"tone {tone} moves no decision")
+
+    # one bit of every stored or received word
+    for symbol in range(3):
+        for bit in range(48):
+            for fault in ("inverted", "stuck at 0", "stuck at 1"):
+                def change(index, raw):
+                    word = sum(unsigned(rq(value, 4, 12), 12) << (12 * number) for number, value in enumerate(raw))
+                    if fault == "inverted":
+                        word ^= 1 << bit
+                    elif fault == "stuck at 0":
+                        word &= ~(1 << bit)
+                    else:
+                        word |= 1 << bit
+                    return [signed(word >> (12 * number), 12) for number in range(4)]
+                expect(moves(symbol, change), f"fmt_stream: bit {bit} {fault} in {names[symbol]} moves no decision")
 
 
 # CASES
@@ -534,14 +804,35 @@ def case_workload():
 
 def case_fmt_stream():
     case = Case("fmt_stream", 103)
-    case.configure()
+    case.configure(repeat_threshold=BOUNDARY_REPTHR)
     packets = [Packet(code, bandwidth, sig_only=True) for code, bandwidth in
                ((HE, BW80), (VHT, BW40), (HT, BW160), (LEGACY, BW20), (HE, BW20))]
     for packet in packets:
         channel = ToneChannel(case.rng, TONE_SCALE)
         for tones in sig_symbols(case.rng, packet, channel, 60.0):
             case.feed_symbol(tones, 0)
+
+    # boundary packets
+    families = []
+    for boundary_set_packets in boundary_packets(case.rng):
+        families.append([])
+        for code, symbols, margins in boundary_set_packets:
+            raw_symbols = [{index: tuple(raw_part(case.rng, value) for value in values)
+                            for index, values in symbol.items()} for symbol in symbols]
+            families[-1].append(raw_symbols)
+            for number, raw in enumerate(raw_symbols):
+                tones = [(BOUNDARY_TAGS[number][index], [complex(raw[index][0], raw[index][1]),
+                                                         complex(raw[index][2], raw[index][3])])
+                         for index in BOUNDARY_INDICES]
+                case.feed_symbol(tones, 0)
+                for symbol, margin, value in margins:
+                    if symbol == number:
+                        measured = model_margin(case.model, margin)
+                        expect(measured == value, f"fmt_stream: {FORMAT_NAMES[code]} boundary packet has "
+                               f"{margin.__name__} {measured} after symbol {symbol}, not {value}")
+            packets.append(Packet(code, BW20, sig_only=True))
     check_tones(case, packets)
+    check_boundaries(case, families)
     expect(all(idle == 0 for _, _, _, idle in case.tones), "fmt_stream: idle cycles in the stream")
     return case
 
@@ -589,23 +880,46 @@ def case_false_detect():
     burst = through_channel(case.rng, np.tile(burst_period, 8)[:burst_length], 450, 10e3, 0.0)
     packet = Packet(VHT, BW80, amplitude=420, cfo=-30e3)
     packet_start = burst_start + burst_length + gap
-    total = packet_start + PACKET_SPACING
-    chains = case.build_samples([(burst_start, burst), (packet_start, packet)], total)
+
+    # The L-LTF block repeated for longer than DISARM: its search finds a peak, so only DISARM re-arms the
+    # detector, and the detect condition still holds when it does.
+    disarm = case.model.field("STF_DISARM")
+    repeat_start = packet_start + PACKET_SPACING
+    repeat_length = disarm + 400
+    repeat = through_channel(case.rng, np.tile(case.ltf_block, -(-repeat_length // PERIOD))[:repeat_length],
+                             400, 18e3, 0.0)
+    total = repeat_start + disarm + 2000
+    chains = case.build_samples([(burst_start, burst), (packet_start, packet), (repeat_start, repeat)], total)
     case.feed_samples(quantize_samples(chains))
 
+    # burst and packet
     detects = events_of(case, DETECT)
-    expect(len(detects) == 2, f"false_detect: {len(detects)} detects")
-    first, second = detects
+    expect(len(detects) == 4, f"false_detect: {len(detects)} detects")
+    first, second, third, fourth = detects
     expect(burst_start < first.stamp < burst_start + burst_length, "false_detect: burst not detected")
     close = first.stamp + case.model.field("LTF_WSTART") + case.model.field("LTF_WLEN") - 1
     expect(second.stamp >= close + 4, "false_detect: packet detected before the window closed")
-    expect(second.stamp <= first.stamp + case.model.field("STF_DISARM"), "false_detect: re-armed by DISARM")
+    expect(second.stamp <= first.stamp + disarm, "false_detect: re-armed by DISARM")
     kinds = [event.kind for event in case.model.td_events]
-    expect(kinds == [DETECT, CFO, DETECT, CFO, TIMING], f"false_detect: events {kinds}")
-    timing = events_of(case, TIMING)[0]
-    expect(timing.stamp - packet_start in LTF_PEAKS, "false_detect: packet timing")
+    expect(kinds == [DETECT, CFO, DETECT, CFO, TIMING, DETECT, CFO, TIMING, DETECT, CFO],
+           f"false_detect: events {kinds}")
+    timings = events_of(case, TIMING)
+    expect(timings[0].stamp - packet_start in LTF_PEAKS, "false_detect: packet timing")
     burst_peak = max(case.metrics[first.stamp + 1000:close + 1])
     expect(burst_peak < case.model.field("LTF_PEAK_THR") // 2, f"false_detect: burst window peak {burst_peak}")
+
+    # re-detect in the repetition
+    expect(repeat_start + PERIOD < third.stamp < repeat_start + 600, f"false_detect: repetition detect at "
+           f"{third.stamp - repeat_start}")
+    window_start = third.stamp + case.model.field("LTF_WSTART")
+    expect(window_start <= timings[1].stamp < window_start + case.model.field("LTF_WLEN")
+           and timings[1].payload >= 2 * case.model.field("LTF_PEAK_THR"), "false_detect: repetition peak")
+    expect(fourth.stamp == third.stamp + disarm + 1,
+           f"false_detect: re-detect {fourth.stamp - third.stamp} samples after the detect, not {disarm + 1}")
+    held = case.conditions[fourth.stamp - 16:fourth.stamp + 17]
+    expect(all(held), "false_detect: the detect condition does not hold across the end of DISARM")
+    expect(case.model.window is None and not any(case.conditions[repeat_start + repeat_length + 2 * PERIOD:]),
+           "false_detect: the record ends inside a search window or with the detect condition")
     case.packet_tones(packet)
     check_tones(case, [packet])
     return case
@@ -645,7 +959,31 @@ def case_bw_mix():
     for tone in (-515, 509):
         expect(all(case.model.estimate_value(pair, tone) != (0, 0) for pair in range(4)),
                f"bw_mix: edge tone {tone} not filled")
-    check_tones(case, packets)
+
+    # Symbol 1 of a last, tone-only packet is tagged 160 MHz 4x and flags the tones above the last pilot instead of
+    # the pilots. The capture keeps the fields and pilots of symbol 0, so its payload and estimates are those of
+    # consistent tags. The flagged tones follow the pilots of symbol 0, so an estimator that walks its pilot list
+    # in tone order reaches them if it appends them. The count stays the same in both symbols because the
+    # testbench finds the end of a capture from it.
+    late_flags = {tone for tone in heltf_tones(BW40, False) if tone > max(heltf_pilots(BW40))}
+    mixed_tag = (True, BW160, late_flags)
+    mixed = Packet(HE, BW40, size_4x=False, streams=2, symbol1_tag=mixed_tag)
+    consistent = copy.deepcopy(case)
+    consistent.packet_tones(Packet(HE, BW40, size_4x=False, streams=2))
+    careless = {}
+    for fault in ("fields", "pilots"):
+        careless[fault] = copy.deepcopy(case)
+        careless[fault].model.__class__ = LateTagModel
+        careless[fault].model.fault = fault
+        careless[fault].packet_tones(Packet(HE, BW40, size_4x=False, streams=2, symbol1_tag=mixed_tag))
+    case.packet_tones(mixed)
+    done = case.model.fd_events[-1]
+    expect(done.kind == DONE and done.payload == 1 | (BW40 << 4), f"bw_mix: mixed tags give done {done}")
+    expect(case.dumps[-1] == consistent.dumps[-1] and done.payload == consistent.model.fd_events[-1].payload,
+           "bw_mix: symbol 1 tags change the estimates")
+    for fault, probe in careless.items():
+        expect(probe.dumps[-1] != case.dumps[-1], f"bw_mix: {fault} taken from symbol 1 go unseen")
+    check_tones(case, packets + [mixed])
     return case
 
 
