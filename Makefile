@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW := build/flow
-LANES ?= 32
+LANES ?= 20
 OPENROAD := openroad -exit -no_init
 export LANES
 export TMPDIR := /tmp
@@ -69,3 +69,9 @@ cts route final:
 	@echo "stage $@ is not in the flow yet"; exit 1
 
 FORCE:
+
+# CI
+# The test command of the README; each step's log is in build/ci/.
+ci:
+	scripts/ci.sh
+.PHONY: ci

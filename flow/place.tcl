@@ -13,6 +13,8 @@ lap slice
 buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# Not timing driven: the timing-driven mode took 14 minutes here and ended no better after repair than
+# this one does in 5.
+global_placement -routability_driven -density $place_density
 save_stage 3_2_global
 lap global_placement

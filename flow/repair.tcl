@@ -12,7 +12,8 @@ save_stage 3_3_repair
 lap repair
 
 # DETAILED PLACEMENT
-detailed_placement
+# Cells that the placer left in a pin channel need more than the default reach to leave it.
+detailed_placement -max_displacement {500 400}
 optimize_mirroring
 check_placement -verbose
 save_stage 3_place

@@ -1,11 +1,10 @@
-# Holds the placed database and the flow settings to the floorplan targets of the specification.
 source flow/kit.tcl
 source flow/he_acq/setup.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
 if {![file exists $database]} { puts "FAIL floorplan: $database missing"; exit 1 }
 read_db $database
 set block [ord::get_db_block]
-set dbu [double [[ord::get_db_tech] getDbUnitsPerMicron]]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set failures {}
 proc expect {condition message} {
     if {![uplevel 1 [list expr $condition]]} { lappend ::failures $message }
@@ -103,9 +102,9 @@ expect {$intruders == 0} "$intruders cells in the pin channels"
 
 # PINS
 # West M4 for samples and tones, east M4 inside the band between the tiers, north M5 west of the tier.
-set north_tier_bottom [expr {min(1e9, [join [lmap inst [lrange $estimate 0 3] {um [[$inst getBBox] yMin]}] ,])}]
-set south_tier_top [expr {max(-1e9, [join [lmap inst [lrange $estimate 4 7] {um [[$inst getBBox] yMax]}] ,])}]
-set tier_west [expr {min(1e9, [join [lmap inst $estimate {um [[$inst getBBox] xMin]}] ,])}]
+set north_tier_bottom [tcl::mathfunc::min 1e9 {*}[lmap inst [lrange $estimate 0 3] {um [[$inst getBBox] yMin]}]]
+set south_tier_top [tcl::mathfunc::max -1e9 {*}[lmap inst [lrange $estimate 4 7] {um [[$inst getBBox] yMax]}]]
+set tier_west [tcl::mathfunc::min 1e9 {*}[lmap inst $estimate {um [[$inst getBBox] xMin]}]]
 set die [$block getDieArea]
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue

@@ -1,4 +1,3 @@
-# Fails unless every scripted slice register lies within one site of its scripted place and row.
 source flow/kit.tcl
 source flow/he_acq/setup.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
@@ -6,6 +5,7 @@ set places_file $build_dir/slice_places.txt
 foreach file [list $database $places_file] {
     if {![file exists $file]} { puts "FAIL slice: $file missing"; exit 1 }
 }
+# INPUTS
 read_db $database
 set block [ord::get_db_block]
 set site [expr {round(0.054 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -25,6 +25,7 @@ if {$header ne "# lanes $lanes registers $expected" || [llength $places] != $exp
 }
 
 # PLACES
+# Every register within one site of its scripted place, in its scripted row
 foreach place $places {
     lassign $place name x y orient
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]

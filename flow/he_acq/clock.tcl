@@ -21,7 +21,7 @@ puts "clock: aclk gate at [lmap value [$aclk_gate getLocation] {expr {$value / d
 
 # MACRO CLOCKS
 # The tree builder would give the SRAMs a tree of their own, clocked well ahead of the registers that they
-# talk to. Their clock pins are taken off before the tree and hung on the nearest register leaf after it.
+# talk to. Their clock pins are taken off before the tree and fed from the register tree after it.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -31,41 +31,131 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sink_clustering_enable
+# Insertion-delay balancing put a chain of fifteen delay buffers ahead of the aclk gate, so it is off.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sink_clustering_enable -no_insertion_delay
 repair_clock_nets
 
-# Outputs of tree buffers below a net that clock at least one flop, without crossing a clock gate
-proc register_leaves {net} {
-    set leaves {}
+# The tree builder hangs the aclk gate on a leaf, and its branch then has two gates in series (aclk, then
+# each register's write enable) and runs a whole level behind the core registers. The gate is clocked from
+# the root net for now, to measure that branch.
+set root_net [[$block findBTerm clk] getNet]
+set gate_clock [$aclk_gate findITerm CLK]
+set old_net [$gate_clock getNet]
+$gate_clock disconnect
+$gate_clock connect $root_net
+if {[llength [$old_net getITerms]] == 1} {
+    set unused [[$old_net getFirstOutput] getInst]
+    odb::dbNet_destroy $old_net
+    foreach iterm [$unused getITerms] {
+        if {[$iterm isInputSignal]} { $iterm disconnect }
+    }
+    odb::dbInst_destroy $unused
+}
+
+# REGISTER TREE
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net of the register tree whose
+# arrival, with that buffer and its wire, comes nearest the registers' mean.
+proc register_tree {net} {
+    set nets {}
     set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending current]
+        lappend nets $current
         foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[string match SDFH* [$master getName]]} {
-                lappend leaves $current
-            } elseif {[string match BUF* [$master getName]]} {
-                set output [[$iterm getInst] findITerm Y]
-                if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-            }
+            if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+            set output [[$iterm getInst] findITerm Y]
+            if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
         }
     }
-    return [lsort -unique $leaves]
+    return $nets
 }
 
-foreach entry $macro_clocks {
-    lassign $entry pin root_net
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance 1e12
-    foreach leaf [register_leaves $root_net] {
-        set driver [[$leaf getFirstOutput] getInst]
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+# Arrivals in ps at the one corner loaded (SS), midway between early and late
+proc clock_arrival_at {pin_name} {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+    if {![dict exists $times clk]} { return -1 }
+    return [expr {[lindex [dict values [dict get $times clk]] 0] * 1e12}]
+}
+
+proc register_mean {clock} {
+    return [expr {[lindex [dict values [lindex [::clock_arrival::measure $clock] 2]] 0] * 1e12}]
+}
+
+# Nearest legal site to a point for a cell, clear of the macros and their halo
+proc free_site {master x y} {
+    global block macro_halo dbu
+    set width [$master getWidth]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
     }
-    if {$best eq ""} { error "clock: no register leaf under [$root_net getName]" }
-    $pin connect $best
-    puts [format "clock: %s on %s, %.1f um" [[$pin getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    set best {}
+    set best_distance 1e12
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set along [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set along [expr {[$box xMin] + (($along - [$box xMin]) / $site_width) * $site_width}]
+        set distance [expr {abs($along - $x) + abs([$box yMin] - $y)}]
+        if {$distance >= $best_distance} continue
+        set clear 1
+        foreach macro $macro_boxes {
+            if {$along + $width > [$macro xMin] - $halo && $along < [$macro xMax] + $halo &&
+                [$box yMax] > [$macro yMin] - $halo && [$box yMin] < [$macro yMax] + $halo} { set clear 0; break }
+        }
+        if {$clear} { set best [list $along [$box yMin]]; set best_distance $distance }
+    }
+    return $best
+}
+
+# Gives a clock pin a buffer of its own beside it, fed from the register tree net that brings the
+# buffer's output nearest the target arrival
+proc feed_from_tree {pin target name} {
+    global block dbu clock_buffer tree_nets
+    set master [[ord::get_db] findMaster $clock_buffer]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [free_site $master $pin_x $pin_y] site_x site_y
+    set best ""
+    set best_error 1e12
+    foreach net $tree_nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set arrival [clock_arrival_at [[$driver getInst] getName]/Y]
+        if {$arrival < 0} continue
+        lassign [[$driver getInst] getLocation] x y
+        set wire [expr {(abs($x - $site_x) + abs($y - $site_y)) / double($dbu)}]
+        set error [expr {abs($arrival + 25 + 0.5 * $wire - $target)}]
+        if {$error < $best_error} { set best $net; set best_error $error }
+    }
+    set buffer [odb::dbInst_create $block $master clock_${name}_buffer]
+    set net [odb::dbNet_create $block clock_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    $buffer setLocation $site_x $site_y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s from %s, estimate off by %.0f ps" [[$pin getInst] getName] [$best getName] $best_error]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [register_mean clk]
+set tree_nets [register_tree $root_net]
+set index 0
+foreach entry $macro_clocks {
+    feed_from_tree [lindex $entry 0] $target sram_$index
+    incr index
+}
+
+# The aclk registers lie two gates deep, so the gate's clock is moved to where its branch meets the mean.
+set branch [expr {[register_mean aclk] - [clock_arrival_at u_aclk_gate.u_icg/CLK]}]
+feed_from_tree $gate_clock [expr {$target - $branch}] aclk_gate
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach clock {clk aclk} {
+    puts [format "clock: %s register mean %.0f ps at SS" $clock [register_mean $clock]]
 }

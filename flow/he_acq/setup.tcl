@@ -1,6 +1,6 @@
 # DESIGN
 set design he_acq
-set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 32}]
+set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 20}]
 set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set thread_count 4
@@ -19,7 +19,7 @@ set macro_halo 1.08                   ;# rows kept clear around every macro
 
 # PLACEMENT
 set place_density 0.62
-set slice_channel_rows 1              ;# free row between lane row groups
+set slice_channel_rows 1              ;# fewest free rows between lane row groups
 set outline_file [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "flow/he_acq/outline.tcl"}]
 
 # West column, as fractions of the core height

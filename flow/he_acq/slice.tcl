@@ -1,6 +1,3 @@
-# Places the correlator slices of both chains and fixes them before global placement. Needs the floorplan
-# database open; writes the scripted places to slice_places.txt for the slice check.
-
 # GEOMETRY
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -33,8 +30,10 @@ foreach bits_per_row {2 4 8 16} {
     set group_rows [expr {16 / $bits_per_row}]
     if {$lanes * ($group_rows + $slice_channel_rows) <= $rows_available} break
 }
-set group_pitch_rows [expr {$group_rows + $slice_channel_rows}]
-if {$lanes * $group_pitch_rows > $rows_available} { error "slices: $lanes lanes do not fit in $rows_available rows" }
+if {$lanes * ($group_rows + $slice_channel_rows) > $rows_available} { error "slices: $lanes lanes do not fit in $rows_available rows" }
+
+# Row groups spread over the whole band, so the free rows between them hold the lane muxes.
+set group_pitch_rows [expr {$rows_available / $lanes}]
 
 # Column groups west to east: the first half of the segments, lanes, first tree, the other segments.
 # The lane column in the middle keeps every lane-mux input within half a chain of its register.
@@ -48,8 +47,8 @@ set chain_width [expr {($region_east - $region_west) / 2.0}]
 set channel_width [expr {$chain_width / [llength $columns] - $group_width}]
 if {$channel_width < 1.0} { error "slices: channels of [format %.2f $channel_width] um for $lanes lanes" }
 set site_pitch [expr {round(($group_width + $channel_width) / $site_width)}]
-puts [format "slices: %d lanes, %d segments, %d bits a row, %d rows a lane, column groups %.2f um apart" \
-    $lanes $segments $bits_per_row $group_rows [expr {$site_pitch * $site_width}]]
+puts [format "slices: %d lanes, %d segments, %d bits a row, %d of %d rows a lane, column groups %.2f um apart" \
+    $lanes $segments $bits_per_row $group_rows $group_pitch_rows [expr {$site_pitch * $site_width}]]
 
 # PLACES
 set rows_by_y [dict create]
@@ -100,8 +99,11 @@ set region_site [expr {round(($region_west - $core_x) / $site_width)}]
 for {set chain 0} {$chain < 2} {incr chain} {
     set chain_site [expr {$region_site + $chain * round($chain_width / $site_width)}]
     set prefix "u_ltf_xcorr.g_chain\[$chain\]"
+    set next_free_site 0
     foreach column $columns index [lsearch -all $columns *] {
-        set column_site [clear_of_taps [expr {$chain_site + $index * $site_pitch}]]
+        # A column pushed east past a tap must not run into the next one.
+        set column_site [clear_of_taps [expr {max($chain_site + $index * $site_pitch, $next_free_site)}]]
+        set next_free_site [expr {$column_site + $bits_per_row * round($flop_width / $site_width) + 1}]
         switch -glob $column {
             "segment *" {
                 # The fold: even segments run up the row groups, odd ones down, so each shift is to a neighbour.
@@ -133,6 +135,7 @@ for {set chain 0} {$chain < 2} {incr chain} {
 }
 
 # RECORD
+# The slice check compares the placed database with this list.
 set handle [open $build_dir/slice_places.txt w]
 puts $handle "# lanes $lanes registers [llength $places]"
 foreach place $places { puts $handle [join $place " "] }

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import filecmp
+import tempfile
 import copy
 import math
 import os
@@ -385,8 +387,8 @@ class Case:
                 self.feed_symbol(tones, gaps())
 
     # output
-    def write_files(self):
-        folder = os.path.join(CASE_ROOT, self.name)
+    def write_files(self, root=CASE_ROOT):
+        folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
         td = [event.word() for event in self.model.td_events]
         fd = [event.word() for event in self.model.fd_events]
@@ -1017,7 +1019,10 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help=" ".join(CASES))
+    parser.add_argument("--check", action="store_true",
+                        help="write to a scratch folder and fail unless the committed files are equal")
     arguments = parser.parse_args()
+    root = tempfile.mkdtemp() if arguments.check else CASE_ROOT
     unknown = [name for name in arguments.names if name not in CASES]
     if unknown:
         parser.error(f"unknown case {' '.join(unknown)}")
@@ -1026,7 +1031,12 @@ def main():
             case = CASES[name]()
         except CaseError as error:
             sys.exit(f"case check failed: {error}")
-        case.write_files()
+        case.write_files(root)
+        if arguments.check:
+            comparison = filecmp.dircmp(os.path.join(root, name), os.path.join(CASE_ROOT, name))
+            differ = comparison.diff_files + comparison.left_only + comparison.right_only
+            if differ:
+                sys.exit(f"{name}: committed files differ from the generator: {' '.join(differ)}")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,67 @@
+# Back-end stages, included from the Makefile, which sets FLOW, OPENROAD and FUNC_SDC.
+SHIFT_SDC := constraints/he_acq_shift.sdc
+BACKEND_SETTINGS := flow/common.tcl flow/kit.tcl flow/he_acq/setup.tcl
+VIEWS := $(FLOW)/views
+GDS_DIR := $(FLOW)/gds
+KIT := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: scan scan-sim scan-sim-broken cts route final gds views
+
+scan: $(FLOW)/4_scan.odb
+cts: $(FLOW)/5_cts.odb
+route: $(FLOW)/7_route.odb
+final: $(FLOW)/8_final.odb
+gds: $(FLOW)/8_final.gds
+views: $(VIEWS)/he_acq_SS.lib $(VIEWS)/he_acq_FF.lib
+
+# SCAN
+$(FLOW)/4_scan.odb: $(FLOW)/3_place.odb flow/scan.tcl $(FUNC_SDC) $(BACKEND_SETTINGS)
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW)/logs/4_scan.log | grep -E "^scan:|RSZ-0042|^time|worst slack|tns|Error"
+
+# The shift simulation runs on the final netlist; scan-sim-broken shows it failing on a cut chain.
+scan-sim: $(FLOW)/8_final.v
+	python3 flow/scan_shift.py --netlist $< --chains $(FLOW)/reports/scan_chains.txt --work $(FLOW)/scan_sim
+
+scan-sim-broken: $(FLOW)/8_final.v
+	! python3 flow/scan_shift.py --netlist $< --chains $(FLOW)/reports/scan_chains.txt --work $(FLOW)/scan_sim_broken \
+	    --break-chain 5
+
+# CLOCK TREE AND REPAIR
+$(FLOW)/5_1_setup.odb: $(FLOW)/4_scan.odb flow/cts.tcl flow/he_acq/clock.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW)/logs/5_1_setup.log | grep -E "^clock:|skew|RSZ-0062|^time|worst slack|tns|Error"
+
+$(FLOW)/5_2_hold.odb: $(FLOW)/5_1_setup.odb flow/hold.tcl $(FUNC_SDC)
+	MODE=func $(OPENROAD) flow/hold.tcl 2>&1 | tee $(FLOW)/logs/5_2_hold.log | grep -E "RSZ-006|^time|^func|Error"
+
+$(FLOW)/5_cts.odb: $(FLOW)/5_2_hold.odb flow/hold.tcl $(SHIFT_SDC)
+	MODE=shift $(OPENROAD) flow/hold.tcl 2>&1 | tee $(FLOW)/logs/5_cts.log | grep -E "RSZ-006|^time|^shift|Error"
+
+# ROUTING
+$(FLOW)/6_groute.odb $(FLOW)/7_route.odb &: $(FLOW)/5_cts.odb flow/route.tcl
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW)/logs/7_route.log | grep -E "GRT-0(096|101|111)|DRT-0199|^time|worst slack|tns|Error"
+
+# FINAL DATABASE
+$(FLOW)/8_final.odb $(FLOW)/8_final.def $(FLOW)/8_final.v $(FLOW)/8_final.spef &: $(FLOW)/7_route.odb flow/final.tcl
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW)/logs/8_final.log | grep -E "^time|worst slack|tns|LVT|Design area|Error"
+
+# GDS
+# The kit's layer properties take their LEF paths from a run-time copy made here, so the DEF can lie anywhere.
+$(GDS_DIR)/he_acq.lyt: $(KIT)/KLayout/asap7.lyt
+	@mkdir -p $(GDS_DIR)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_128x64.lef \
+	    --reference-dir $(FLOW)
+
+# The fakeram macros have no layout and stay empty cells, as black boxes.
+$(FLOW)/8_final.gds: $(FLOW)/8_final.def $(GDS_DIR)/he_acq.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=he_acq -rd in_def=$< \
+	    -rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	    -rd seal_file="" -rd tech_file=$(GDS_DIR)/he_acq.lyt -rd layer_map="" -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/8_gds.log | grep -E "ERROR|WARNING|All LEF|orphan"
+
+# VIEWS
+# Each corner's timing model is written in a session of its own, so the fast view keeps its own delays.
+$(VIEWS)/he_acq_%.lib: $(FLOW)/8_final.odb $(FLOW)/8_final.spef flow/views.tcl
+	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_$*.log | grep -E "^views|Error"
+	@if [ "$*" = SS ]; then cp $(FLOW)/8_final.v $(VIEWS)/he_acq.v; cp $(FLOW)/8_final.spef $(VIEWS)/he_acq.spef; fi

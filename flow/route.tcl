@@ -1,0 +1,45 @@
+source flow/common.tcl
+open_stage 5_cts SS
+set ::clock_tree_built 1
+read_sdc constraints/he_acq_func.sdc
+protect_cells
+set_parasitics
+
+# GLOBAL ROUTE
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_global_routing_layer_adjustment M2 0.4
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/6_groute.congestion.rpt -verbose
+lap global_route
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+
+# REPAIR ON ROUTED WIRES
+# Setup only, at SS: hold was repaired at FF with a margin that covers the routed wires.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 5
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_groute.incremental.rpt
+check_placement -verbose
+save_stage 6_groute
+lap groute_repair
+
+estimate_parasitics -global_routing
+report_worst_slack -max > $build_dir/reports/6_groute.slack.txt
+report_tns >> $build_dir/reports/6_groute.slack.txt
+puts [exec cat $build_dir/reports/6_groute.slack.txt]
+
+# DETAILED ROUTE
+set_thread_count 8
+detailed_route -output_drc $build_dir/reports/7_route.drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] -save_guide_updates -verbose 1
+set_thread_count $thread_count
+lap detailed_route
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so this finds nothing and nothing is repaired.
+check_antennas -report_file $build_dir/reports/7_route.antenna.txt
+save_stage 7_route
