@@ -11,6 +11,7 @@ lap slice
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs
+global_connect
 
 # GLOBAL PLACEMENT
 # Not timing driven: the timing-driven mode took 14 minutes here and ended no better after repair than

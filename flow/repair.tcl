@@ -8,6 +8,9 @@ set_parasitics
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
+
+# New buffers come without supply connections.
+global_connect
 save_stage 3_3_repair
 lap repair
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs the CI steps in order, keeps going after a failure, and ends with a count line.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci

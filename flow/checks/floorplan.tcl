@@ -155,6 +155,17 @@ foreach supply {VDD VSS} {
     expect {[llength $layers] > 0 && [lsort -unique $layers] eq "M9"} "$supply pins on [lsort -unique $layers], M9 expected"
 }
 
+# Every supply pin of every instance, macros and taps included, is on VDD or VSS.
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ni {VDD VSS}} { incr unconnected }
+    }
+}
+expect {$unconnected == 0} "$unconnected supply pins not on VDD or VSS"
+
 # SCAN CHAINS
 # Chains exist once some SI pin is driven by another flop; then exactly 12 start at scan_in.
 set stitched 0

@@ -8,25 +8,32 @@ closed at 1.12 GHz (893 ps) at the SS corner with 5% OCV.
 
 ![Placed he_acq](doc/layout.png)
 
-The picture is the placed design of the run named in the table below (macros, slice columns of the
-cross-correlator, standard cells by unit).
+The placed design of run p4 at 20 lanes: the eight estimate macros in two tiers on the east side, the tone and
+lag SRAMs on the west edge, the slice columns of the cross-correlator in red, and the units in colour
+(`ltf_est` magenta, `ltf_xcorr` orange, `stf_acorr` blue, `smp_front` yellow, `fmt_detect` green,
+`ctrl` light green).
 
 ## Targets and results
 
-Figures come from the runs named in each row, at commit `FIGURE_COMMIT`.
+Figures are from commit `5b8bce5`. The runs are listed in `runs/README.rst`; "bench" is
+`signoff run --only lock,design,bench,coverage,mutants` on that commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, `func` | 893 ps, setup slack >= 0 | placed WNS FIGURE_WNS ps, TNS FIGURE_TNS ps (estimated wires, ideal clock) | `make place` |
-| within 5% of the period after placement | WNS >= -45 ps | FIGURE_WNS ps | `make place` |
-| hold at SS and FF | >= 0 | not run (no clock tree yet) | |
+| core clock at SS, `func` | 893 ps, slack >= 0 after routing | not routed; placed WNS -10.2 ps, TNS -62.7 ps (estimated wires, ideal clocks) | p4 |
+| placed timing within 5% of the period | WNS >= -45 ps | -10.2 ps; -33.8 ps with global-route parasitics | p4 |
+| hold at SS and FF | >= 0 | not measured (no clock tree) | |
 | cycles per sample | <= 7 | 7 | bench `workload` |
-| format decision | <= 10 cycles | 9 | bench, every run |
-| smoothed estimates | <= 9,000 cycles | 4,165 (workload), 5,127 with reads during smoothing | bench |
-| utilization | 56% | FIGURE_UTIL% placed | `make check-floorplan` |
-| core aspect | 1.5 | FIGURE_ASPECT | `make check-floorplan` |
-| SLVT share | <= 25% of cells | FIGURE_SLVT% | `make place` |
-| placed cells | about 50,000 (plan) | FIGURE_CELLS at `LANES` = 20 | `make place` |
+| format decision | <= 10 cycles | 9 in every run | bench |
+| smoothed estimates | <= 9,000 cycles | 4,165 in `workload`, 5,127 at most with reads during smoothing | bench |
+| coverage | 90% of lines and branches | 99.4% and 99.0% | bench |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | bench |
+| utilization | 56% | 56.26% placed (routed not measured) | p4, floorplan check |
+| core aspect | 1.5 | 1.501 (172.368 x 258.660 um) | p4, floorplan check |
+| slice placement | every scripted register within one site | 4,956 of 4,956 | p4, slice check |
+| SLVT share | <= 25% of cells | 0.69% | p4 |
+| placed cells | about 50,000 (plan) | 90,519 at `LANES` = 20, the bound (run record on `LANES`) | p4 |
+| global-route overflow | none | 0 | p4 |
 | static IR drop | <= 3% per rail | not run | |
 | scan | 12 chains within 5% | not stitched yet | |
 | DRC, LVS | kit deck clean | not run | |
@@ -34,12 +41,22 @@ Figures come from the runs named in each row, at commit `FIGURE_COMMIT`.
 ## Status
 
 Closed: the specification, the reference model and its tests, the RTL at full size, the testbench (12 runs,
-bit-exact against the model), coverage and mutants, synthesis, floorplan, slice placement and placement with
-timing repair.
+bit-exact against the model), coverage and mutants, synthesis, floorplan, power grid, slice placement and
+placement with timing repair within 5% of the period.
 
-Open, and not signed off: scan stitching, the clock tree, routing, the GDS, the views and the full sign-off
-run. Every miss of the sign-off command stands in `signoff/pending`. The planned size of about 50,000 placed
-cells is not reachable with the function as specified (see the run record on the choice of `LANES`).
+Open, and not signed off:
+- Scan stitching, the clock tree, routing, the GDS, the views and the whole sign-off run have not been run.
+  Every check that the whole run would fail stands in `signoff/pending`.
+- The planned size of about 50,000 placed cells is not reachable with the function as specified; the design
+  places 90,519 cells at the lowest lane count.
+- The AXI4-Lite read address is decoded before the read data register, so that input is not registered at the
+  block edge as the plan asks. It meets timing with 423 ps to spare at placement.
+- The constant outputs `s_axi_bresp` and `s_axi_rresp` need `[[allow]]` entries before the structure check.
+- Two mutants survive and still need better tests: the smoothing term of the capture's hold
+  (`rtl/ltf_est_capture.sv`, tones offered right after the last HE-LTF tone with no pause) and the packet's
+  stream count latched from the first tone of symbol 0 (the bench finds the end of a capture from each tone's
+  own count field, so a symbol 1 with another count cannot be sent yet).
+- CI's flow step takes longer than the 20 minutes that CI aims at (see below).
 
 ## Layout of the repository
 
