@@ -150,7 +150,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "pins placed: $placed"
 
 # POWER
-if {[info exists ::env(STOP_BEFORE_POWER)]} { save_stage 2_floorplan_dbg; exit }
 source flow/he_acq/power.tcl
 
 report_design_area

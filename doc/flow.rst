@@ -1,0 +1,48 @@
+Flow notes
+==========
+
+The flow is a small Tcl library on Yosys and OpenROAD, driven by make. Each stage reads the database of the one
+before it from ``build/flow/`` and writes its own, so a stage can be run again alone.
+
+=============  ==========================  =============================================================
+stage          script                      result
+=============  ==========================  =============================================================
+synthesis      ``flow/synth.tcl``          ``1_synth.v``, ``1_synth.odb``, cells by unit
+outline        ``flow/outline.tcl``        ``flow/he_acq/outline.tcl`` (generated, committed)
+floorplan      ``flow/he_acq/floorplan.tcl``  macros, pins, taps, power grid: ``2_floorplan.odb``
+slices         ``flow/he_acq/slice.tcl``   fixed slice registers: ``3_1_slice.odb``
+placement      ``flow/place.tcl``          ``3_2_global.odb``
+repair         ``flow/repair.tcl``         repair at SS and detailed placement: ``3_place.odb``
+=============  ==========================  =============================================================
+
+The clock tree, routing and the later stages are not part of the flow yet.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist at 20 lanes:
+
+- standard cells 12,746 um2 and an estimate of 251 um2 of taps,
+- ten macros, 11,958 um2 by their Liberty areas,
+- so (12,746 + 251 + 11,958) / 0.56 = 44,563 um2 of core.
+
+With a height of 1.5 times the width, the core is 172.368 x 258.660 um after rounding to the site and row grid.
+The two estimate tiers of 84 um each leave a middle band of about 90 um for the estimator and the east pins.
+
+Placement grows the standard-cell area by repair buffers, and the clock tree and hold buffers will add more.
+The utilization after placement is 56.26%; the routed figure will be higher, so the outline may need a growth
+allowance before the RTL is frozen.
+
+Settings by stage
+-----------------
+
+- Synthesis: LVT cells at SS, every flip-flop a scan flip-flop (SDFH) with SE on ``scan_en``, Kogge-Stone
+  carry chains, ABC mapped for delay at 893 ps. ``DFFHQx4`` is not used because it has no scan twin. The clock
+  gate wrapper is replaced by one ICG cell.
+- Constraints: the functional SDC holds ``scan_en`` at 0. The flow lifts that and adds a setup-only false path
+  from ``scan_en``, so that its buffer tree and shift-mode hold are still repaired, while its setup belongs to
+  the 5 ns shift mode.
+- Placement: routability driven at a target density of 0.62, not timing driven, because the timing-driven mode
+  took 14 minutes and ended no better after repair.
+- Repair: ``repair_design`` and ``repair_timing`` at SS with estimated placement parasitics and clock wires on
+  M5, then ``global_connect`` for the new buffers and detailed placement.
