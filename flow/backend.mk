@@ -37,8 +37,11 @@ $(FLOW)/5_cts.odb: $(FLOW)/5_2_hold.odb flow/hold.tcl $(SHIFT_SDC)
 	MODE=shift $(OPENROAD) flow/hold.tcl 2>&1 | tee $(FLOW)/logs/5_cts.log | grep -E "RSZ-006|^time|^shift|Error"
 
 # ROUTING
-$(FLOW)/6_groute.odb $(FLOW)/7_route.odb &: $(FLOW)/5_cts.odb flow/route.tcl
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW)/logs/7_route.log | grep -E "GRT-0(096|101|111)|DRT-0199|^time|worst slack|tns|Error"
+$(FLOW)/6_groute.odb: $(FLOW)/5_cts.odb flow/route.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW)/logs/6_groute.log | grep -E "^Total|GRT-0018|^time|worst slack|tns|Error"
+
+$(FLOW)/7_route.odb: $(FLOW)/6_groute.odb flow/detail_route.tcl
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW)/logs/7_route.log | grep -E "DRT-0199|^time|Error"
 
 # FINAL DATABASE
 $(FLOW)/8_final.odb $(FLOW)/8_final.def $(FLOW)/8_final.v $(FLOW)/8_final.spef &: $(FLOW)/7_route.odb flow/final.tcl

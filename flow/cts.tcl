@@ -16,8 +16,7 @@ report_clock_skew
 report_worst_slack -max
 
 # SETUP REPAIR
-# Setup is repaired with SS alone loaded and hold later with FF alone: with both corners in one session the
-# aclk latency mixes them, and hold repair chases misses on clk to aclk paths that do not exist.
+# At SS alone, so that the tree's measurements and the aclk latency are those of one corner.
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5 -max_passes 10
 lap repair

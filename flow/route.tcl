@@ -31,15 +31,3 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $build_dir/reports/6_groute.slack.txt
 report_tns >> $build_dir/reports/6_groute.slack.txt
 puts [exec cat $build_dir/reports/6_groute.slack.txt]
-
-# DETAILED ROUTE
-set_thread_count 8
-detailed_route -output_drc $build_dir/reports/7_route.drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] -save_guide_updates -verbose 1
-set_thread_count $thread_count
-lap detailed_route
-
-# ANTENNAS
-# The kit's technology LEF has no antenna rules, so this finds nothing and nothing is repaired.
-check_antennas -report_file $build_dir/reports/7_route.antenna.txt
-save_stage 7_route

@@ -110,7 +110,7 @@ proc free_site {master x y} {
 }
 
 # Gives a clock pin a buffer of its own beside it, fed from the register tree net that brings the
-# buffer's output nearest the target arrival
+# buffer's output nearest the target arrival. The wire is counted at 1 ps/um, as measured on M5 at SS.
 proc feed_from_tree {pin target name} {
     global block dbu clock_buffer tree_nets
     set master [[ord::get_db] findMaster $clock_buffer]
@@ -125,7 +125,7 @@ proc feed_from_tree {pin target name} {
         if {$arrival < 0} continue
         lassign [[$driver getInst] getLocation] x y
         set wire [expr {(abs($x - $site_x) + abs($y - $site_y)) / double($dbu)}]
-        set error [expr {abs($arrival + 25 + 0.5 * $wire - $target)}]
+        set error [expr {abs($arrival + 25 + 1.0 * $wire - $target)}]
         if {$error < $best_error} { set best $net; set best_error $error }
     }
     set buffer [odb::dbInst_create $block $master clock_${name}_buffer]
@@ -144,9 +144,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target [register_mean clk]
 set tree_nets [register_tree $root_net]
+
+# The SRAMs are clocked ahead of the register mean, because each input needs 50 ps of hold at every
+# corner and the read path into the capture registers has time to spare.
+set sram_lead 50
 set index 0
 foreach entry $macro_clocks {
-    feed_from_tree [lindex $entry 0] $target sram_$index
+    feed_from_tree [lindex $entry 0] [expr {$target - $sram_lead}] sram_$index
     incr index
 }
 
