@@ -22,7 +22,7 @@ Figures are from commit `5b8bce5`. The runs are listed in `runs/README.rst`; "be
 |---|---|---|---|
 | core clock at SS, `func` | 893 ps, slack >= 0 after routing | not routed; placed WNS -10.2 ps, TNS -62.7 ps (estimated wires, ideal clocks) | p4 |
 | placed timing within 5% of the period | WNS >= -45 ps | -10.2 ps; -33.8 ps with global-route parasitics | p4 |
-| hold at SS and FF | >= 0 | not measured (no clock tree) | |
+| hold at SS and FF | >= 0 | FF +3.5 ps after 7,933 hold buffers, 32 lanes, not routed | b1 |
 | cycles per sample | <= 7 | 7 | bench `workload` |
 | format decision | <= 10 cycles | 9 in every run | bench |
 | smoothed estimates | <= 9,000 cycles | 4,165 in `workload`, 5,127 at most with reads during smoothing | bench |
@@ -35,7 +35,7 @@ Figures are from commit `5b8bce5`. The runs are listed in `runs/README.rst`; "be
 | placed cells | about 50,000 (plan) | 90,519 at `LANES` = 20, the bound (run record on `LANES`) | p4 |
 | global-route overflow | none | 0 | p4 |
 | static IR drop | <= 3% per rail | not run | |
-| scan | 12 chains within 5% | not stitched yet | |
+| scan | 12 chains within 5% | 12 chains of 1,217 to 1,218 flops (0.08%), shift simulation passes; 32 lanes | b1 |
 | DRC, LVS | kit deck clean | not run | |
 
 ## Status
@@ -45,8 +45,10 @@ bit-exact against the model), coverage and mutants, synthesis, floorplan, power 
 placement with timing repair within 5% of the period.
 
 Open, and not signed off:
-- Scan stitching, the clock tree, routing, the GDS, the views and the whole sign-off run have not been run.
-  Every check that the whole run would fail stands in `signoff/pending`.
+- Scan stitching, the clock tree and hold repair ran once at 32 lanes, to global routing (run b1, setup
+  -52.8 ps); their scripts are not yet called by make. The clock tree leaves 253 ps of skew between the gated
+  delay-line branches and the rest. Detailed routing, the GDS, the views and the whole sign-off run have not
+  been run. Every check that the whole run would fail stands in `signoff/pending`.
 - The planned size of about 50,000 placed cells is not reachable with the function as specified; the design
   places 90,519 cells at the lowest lane count.
 - The AXI4-Lite read address is decoded before the read data register, so that input is not registered at the
