@@ -61,10 +61,10 @@
       "+test=rst_axi",
       "+test=rst_both",
       "+test=backpressure",
-      "+test=est_smoothing",
+      "+test=est_smoothing+heltf_back_to_back",
       "+test=silence",
       "+test=false_detect",
-      "+test=bw_mix",
+      "+test=bw_mix+heltf_count",
       "+test=pilots",
       "+test=fmt_stream",
       "+test=axi_regs"

@@ -240,8 +240,11 @@ module he_acq_tb;
   longint symbol1_end_edge = -1000;
   longint symbol2_end_edge = -1000;
   longint smoothing_ready_edge = -1;
+  longint smoothing_taken_edge = -1;
   bit filler_tones = 1'b0;
   int filler_offered = 0;
+  bit tail_tones = 1'b0;                          // only a capture start waits for the estimate dump
+  int tail_taken [0:CAPTURE_LIMIT-1];
 
   // HE-LTF CAPTURE IMAGE (pair P in bits 32P+31:32P)
   logic [127:0] image [0:TONES_PER_DUMP-1];
@@ -468,9 +471,11 @@ module he_acq_tb;
     image_known[address] = {known[1], known[1], known[0], known[0]};
   endfunction
 
-  function automatic void capture_tone(bit first, logic [63:0] data, logic [19:0] tag, bit last);
+  // Returns 1 for the last tone of the last symbol, as set by the count of symbol 0
+  function automatic bit capture_tone(bit first, logic [63:0] data, logic [19:0] tag, bit last);
     int address = int'(tag_address(tag));
     int word = address >> 2;
+    bit ended = 1'b0;
     if (first) begin
       if (!tag_number(tag)) begin
         capture_state = 1;
@@ -505,7 +510,11 @@ module he_acq_tb;
       end
       combine_into(address, saved_tones[address & 3], data, saved_known[address & 3]);
     end
-    if (last) capture_state = (capture_state == 1 && capture_two) ? 2 : 0;
+    if (last) begin
+      ended = capture_state == 3 || (capture_state == 1 && !capture_two);
+      capture_state = (capture_state == 1 && capture_two) ? 2 : 0;
+    end
+    return ended;
   endfunction
 
   function automatic void capture_end();
@@ -518,14 +527,17 @@ module he_acq_tb;
     end
     capture_end_edge[captures_ended] = cycle;
     samples_at_capture[captures_ended] = accepted_samples;
+    tail_taken[captures_ended] = 0;
     captures_ended++;
     holding = 1'b1;
     smoothing_ready_edge = -1;
+    smoothing_taken_edge = -1;
   endfunction
 
   function automatic void watch_tones();
     bit taken = tone_tvalid && tone_tready_s;
     bit first;
+    bit ended = 1'b0;
     int kind = tag_kind(tone_tuser);
     if (core_settled && tone_tready_s) report_error("tone_tready high while rst_n is asserted");
     if (!core_ignore && cycle > core_reset_end && cycle <= core_reset_end + TREADY_RECOVERY && tone_tready_s)
@@ -544,16 +556,21 @@ module he_acq_tb;
 
     if (!taken || core_ignore) return;
     tone_taken_count++;
+    if (holding && captures_ended > 0 && dones_seen < captures_ended) begin
+      if (cycle <= capture_end_edge[captures_ended - 1] + TREADY_RECOVERY) tail_taken[captures_ended - 1]++;
+      if (cycle >= capture_end_edge[captures_ended - 1] + SMOOTHING_MARGIN && smoothing_taken_edge < 0)
+        smoothing_taken_edge = cycle;
+    end
     first = !symbol_open;
     symbol_open = !tone_tlast;
-    if (kind == KIND_HELTF) capture_tone(first, tone_tdata, tone_tuser, tone_tlast);
+    if (kind == KIND_HELTF) ended = capture_tone(first, tone_tdata, tone_tuser, tone_tlast);
     else if (first) capture_state = 0;
     if (tone_tlast) begin
       if (kind == KIND_SYMBOL1) symbol1_end_edge = cycle;
       if (kind == KIND_SYMBOL2) symbol2_end_edge = cycle;
     end
     if (tone_driven_source == SOURCE_CASE) tone_index++;
-    if (tone_tlast && kind == KIND_HELTF && tag_number(tone_tuser) == tag_two_symbols(tone_tuser)) capture_end();
+    if (ended) capture_end();
   endfunction
 
   function automatic void watch_formats();
@@ -740,6 +757,8 @@ module he_acq_tb;
       report_error($sformatf("done event %0d cycles after the last HE-LTF tone, over 9000", latency));
     if (smoothing_ready_edge >= 0 && smoothing_ready_edge < done_visible_edge - SMOOTHING_MARGIN)
       report_error($sformatf("tone_tready high at cycle %0d while the estimator smooths", smoothing_ready_edge));
+    if (smoothing_taken_edge >= 0 && smoothing_taken_edge < done_visible_edge - SMOOTHING_MARGIN)
+      report_error($sformatf("tone taken at cycle %0d while the estimator smooths", smoothing_taken_edge));
   endfunction
 
   function automatic void take_event(logic [63:0] value);
@@ -875,6 +894,11 @@ module he_acq_tb;
     tone_driven_source = SOURCE_JUNK;
   endfunction
 
+  function automatic bit starts_capture(int index);
+    logic [19:0] tag = case_tones[index][83:64];
+    return tag_kind(tag) == KIND_HELTF && !tag_number(tag);
+  endfunction
+
   function automatic bit smoothing_open(longint upcoming);
     return holding && captures_ended > 0 && dones_seen < captures_ended
            && upcoming >= capture_end_edge[captures_ended - 1] + SMOOTHING_MARGIN;
@@ -896,7 +920,8 @@ module he_acq_tb;
           offer_filler();
           filler_offered = captures_ended;
         end
-        if (!tone_tvalid && !holding && tone_index < n_tones && upcoming < case_stop_edge) begin
+        if (!tone_tvalid && tone_index < n_tones && !(holding && (!tail_tones || starts_capture(tone_index)))
+            && upcoming < case_stop_edge) begin
           if (tone_idle_index != tone_index) begin
             tone_idle_index = tone_index;
             tone_idle_left = int'(case_tones[tone_index][95:88]);
@@ -1704,6 +1729,25 @@ module he_acq_tb;
     note($sformatf("%0d reads checked during smoothing", smooth_reads_checked));
   endtask
 
+  task automatic run_heltf_count();
+    start_case("heltf_count", CHECK_EXACT, 1'b1);
+    finish_case();
+  endtask
+
+  // The case offers a tone in the cycle after the last tone of every capture. Those taken before tone_tready
+  // falls must wait in the block until smoothing is done.
+  task automatic run_heltf_back_to_back();
+    tail_tones = 1'b1;
+    start_case("heltf_back_to_back", CHECK_EXACT, 1'b1);
+    finish_case();
+    tail_tones = 1'b0;
+    for (int k = 0; k < captures_ended; k++) begin
+      note($sformatf("capture %0d: %0d tones taken after its last tone", k, tail_taken[k]));
+      if (tail_taken[k] == 0)
+        report_error($sformatf("capture %0d: no tone taken after its last tone, so none waited during smoothing", k));
+    end
+  endtask
+
   // rst_n alone, so that the next play starts from sample 0 with cleared integrators
   task automatic fresh_core();
     longint start = cycle + 4;
@@ -1853,7 +1897,35 @@ module he_acq_tb;
 
   // MAIN
 
+  task automatic clear_modes();
+    smooth_reads = 1'b0;
+    filler_tones = 1'b0;
+    tail_tones = 1'b0;
+    timed_release = 1'b0;
+    measure_estimate = 1'b1;
+    random_reads = 1'b0;
+    evt_random = 1'b0;
+    evt_hold = 1'b0;
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload", "silence", "false_detect", "bw_mix", "pilots", "fmt_stream": run_case_alone(name);
+      "rst_core": run_rst_core();
+      "rst_axi": run_rst_axi();
+      "rst_both": run_rst_both();
+      "backpressure": run_backpressure();
+      "est_smoothing": run_est_smoothing();
+      "axi_regs": run_axi_regs();
+      "heltf_count": run_heltf_count();
+      "heltf_back_to_back": run_heltf_back_to_back();
+      default: report_error({"unknown test ", name});
+    endcase
+  endtask
+
   initial begin
+    string tests [$];
+    int from;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.893;
@@ -1874,16 +1946,21 @@ module he_acq_tb;
     clock_running = 1'b1;
     wait_until(core_reset_until + 4);
 
-    case (test_name)
-      "workload", "silence", "false_detect", "bw_mix", "pilots", "fmt_stream": run_case_alone(test_name);
-      "rst_core": run_rst_core();
-      "rst_axi": run_rst_axi();
-      "rst_both": run_rst_both();
-      "backpressure": run_backpressure();
-      "est_smoothing": run_est_smoothing();
-      "axi_regs": run_axi_regs();
-      default: report_error({"unknown test ", test_name});
-    endcase
+    // A run may chain tests as +test=first+second. Every test after the first starts after a core reset alone.
+    from = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == "+") begin
+        tests.push_back(test_name.substr(from, k - 1));
+        from = k + 1;
+      end
+    foreach (tests[k]) begin
+      if (k > 0) begin
+        clear_modes();
+        fresh_core();
+        $display("he_acq_tb: test %s", tests[k]);
+      end
+      run_test(tests[k]);
+    end
     finish_run();
   end
 

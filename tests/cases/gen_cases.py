@@ -87,7 +87,7 @@ FORMAT_NAMES = {LEGACY: "legacy", HT: "HT", VHT: "VHT", HE: "HE"}
 
 class Packet:
     def __init__(self, code, bandwidth=BW20, size_4x=False, streams=1, amplitude=400.0, cfo=30e3, echo=0.25,
-                 flag_pilots=True, sig_only=False, symbol1_tag=None):
+                 flag_pilots=True, sig_only=False, symbol1_tag=None, symbol1_count=None):
         self.code = code
         self.bandwidth = bandwidth
         self.size_4x = size_4x
@@ -98,6 +98,7 @@ class Packet:
         self.flag_pilots = flag_pilots
         self.sig_only = sig_only
         self.symbol1_tag = symbol1_tag
+        self.symbol1_count = symbol1_count
 
     def describe(self):
         text = f"{FORMAT_NAMES[self.code]} {BANDWIDTH_MHZ[self.bandwidth]} MHz"
@@ -229,15 +230,26 @@ def other_symbol(rng, packet, channel, noise):
     return tones
 
 
+def stray_symbol1(rng, packet, length=24):
+    # HE-LTF symbol 1 tones tagged as two streams, sent when no two-stream capture waits for them
+    tones = []
+    for tone in heltf_tones(packet.bandwidth, packet.size_4x)[:length]:
+        parts = [complex(*rng.integers(-3000, 3000, 2)) for _ in range(2)]
+        tag = pack_tag(tone, False, KIND_HELTF, int(packet.size_4x), 1, 1, packet.bandwidth)
+        tones.append((tag, parts))
+    return tones
+
+
 def heltf_symbols(rng, packet, channel, noise):
     pilots = set(heltf_pilots(packet.bandwidth))
-    count = packet.streams - 1
     symbols = []
     for number in range(packet.streams):
-        size_4x, bandwidth = packet.size_4x, packet.bandwidth
+        size_4x, bandwidth, count = packet.size_4x, packet.bandwidth, packet.streams - 1
         flagged_tones = pilots if packet.flag_pilots else set()
         if number == 1 and packet.symbol1_tag is not None:
             size_4x, bandwidth, flagged_tones = packet.symbol1_tag
+        if number == 1 and packet.symbol1_count is not None:
+            count = packet.symbol1_count
         tones = []
         for tone in heltf_tones(packet.bandwidth, packet.size_4x):
             frequency = tone * TONE_SPACING_4X
@@ -291,6 +303,7 @@ class Case:
         self.conditions = []
         self.tones = []
         self.dumps = []
+        self.capture_ends = []
         self.packets = []
         self.stf_period = qpsk(self.rng, PERIOD)
         self.ltf_block = qpsk(self.rng, PERIOD)
@@ -370,16 +383,17 @@ class Case:
             self.tones.append((data, tag, last, idle))
             if self.done_count() > done_before:
                 self.dumps.append([self.model.estimate(address) for address in range(2048)])
+                self.capture_ends.append(len(self.tones) - 1)
 
     def done_count(self):
         return sum(event.kind == DONE for event in self.model.fd_events)
 
-    def packet_tones(self, packet, gap=True, other=False, noise=60.0):
+    def packet_tones(self, packet, gap=True, other=False, noise=60.0, first_gap=None):
         channel = ToneChannel(self.rng, TONE_SCALE)
         packet.channel = channel
         gaps = (lambda: int(self.rng.integers(16, 120))) if gap else (lambda: 0)
-        for tones in sig_symbols(self.rng, packet, channel, noise):
-            self.feed_symbol(tones, gaps())
+        for number, tones in enumerate(sig_symbols(self.rng, packet, channel, noise)):
+            self.feed_symbol(tones, first_gap if number == 0 and first_gap is not None else gaps())
         if other:
             self.feed_symbol(other_symbol(self.rng, packet, channel, noise), gaps())
         if packet.code == HE and not packet.sig_only:
@@ -495,13 +509,16 @@ def check_estimates(case, packet, dump):
 
 
 class LateTagModel(HeAcqModel):
-    # A capture that also takes its fields ("fields") or its pilots ("pilots") from the tags of symbol 1
+    # A capture that also takes its fields ("fields"), its count alone ("count") or its pilots ("pilots") from
+    # the tags of symbol 1
     fault = None
 
     def _start_symbol(self, key, fields):
         super()._start_symbol(key, fields)
         if self.fault == "fields" and key == (KIND_HELTF, 1) and not self.ignore_symbol:
             self.capture.update(size=fields["size"], count=fields["count"], bandwidth=fields["bandwidth"])
+        if self.fault == "count" and key == (KIND_HELTF, 1) and not self.ignore_symbol:
+            self.capture.update(count=fields["count"])
 
     def _capture_tone(self, fields, tone):
         capture = self.capture
@@ -965,8 +982,8 @@ def case_bw_mix():
     # Symbol 1 of a last, tone-only packet is tagged 160 MHz 4x and flags the tones above the last pilot instead of
     # the pilots. The capture keeps the fields and pilots of symbol 0, so its payload and estimates are those of
     # consistent tags. The flagged tones follow the pilots of symbol 0, so an estimator that walks its pilot list
-    # in tone order reaches them if it appends them. The count stays the same in both symbols because the
-    # testbench finds the end of a capture from it.
+    # in tone order reaches them if it appends them. The count stays the same in both symbols here, and the case
+    # heltf_count changes it.
     late_flags = {tone for tone in heltf_tones(BW40, False) if tone > max(heltf_pilots(BW40))}
     mixed_tag = (True, BW160, late_flags)
     mixed = Packet(HE, BW40, size_4x=False, streams=2, symbol1_tag=mixed_tag)
@@ -1005,6 +1022,69 @@ def case_pilots():
     return case
 
 
+def case_heltf_count():
+    case = Case("heltf_count", 108)
+    case.configure()
+
+    # Symbol 1 of two-stream packets tagged as one symbol, alone and with every other field changed. The capture
+    # keeps the count of symbol 0, so the estimates and payloads are those of consistent tags.
+    pilots_160 = set(heltf_pilots(BW160))
+    packets = []
+    for bandwidth, size_4x, symbol1_tag in ((BW40, False, None), (BW160, True, (False, BW20, pilots_160))):
+        packet = Packet(HE, bandwidth, size_4x=size_4x, streams=2, symbol1_tag=symbol1_tag, symbol1_count=0)
+        consistent = copy.deepcopy(case)
+        consistent.packet_tones(Packet(HE, bandwidth, size_4x=size_4x, streams=2))
+        careless = copy.deepcopy(case)
+        careless.model.__class__ = LateTagModel
+        careless.model.fault = "count"
+        careless.packet_tones(copy.deepcopy(packet))
+        case.packet_tones(packet)
+        packets.append(packet)
+        done = case.model.fd_events[-1]
+        expect(done.kind == DONE and done.payload & 1, f"heltf_count: {packet.describe()} gives done {done}")
+        expect(case.dumps[-1] == consistent.dumps[-1] and done.payload == consistent.model.fd_events[-1].payload,
+               f"heltf_count: the count of symbol 1 changes the estimates of {packet.describe()}")
+        expect(careless.dumps[-1] != case.dumps[-1] and careless.model.fd_events[-1].payload != done.payload,
+               f"heltf_count: a count taken from symbol 1 goes unseen in {packet.describe()}")
+
+    # A one-stream packet, then a symbol 1 tagged as two streams, which is taken and ignored
+    single = Packet(HE, BW20, size_4x=True, streams=1)
+    case.packet_tones(single)
+    dones = case.done_count()
+    case.feed_symbol(stray_symbol1(case.rng, single), int(case.rng.integers(16, 120)))
+    expect(case.done_count() == dones, "heltf_count: the stray symbol 1 gives a done event")
+    last = Packet(HE, BW80, size_4x=False, streams=2)
+    case.packet_tones(last)
+    packets += [single, last]
+    check_tones(case, packets)
+    return case
+
+
+def case_heltf_back_to_back():
+    case = Case("heltf_back_to_back", 109)
+    case.configure()
+
+    # The tones after the last tone of each capture follow at once: the next L-SIG, a stray symbol 1, a kind-0
+    # symbol. None of them starts a capture, so the testbench can read the estimates before the next HE-LTF.
+    first = Packet(HE, BW20, size_4x=True, streams=1)
+    second = Packet(HE, BW80, size_4x=False, streams=2)
+    third = Packet(HE, BW160, size_4x=False, streams=1)
+    case.packet_tones(first)
+    case.packet_tones(second, first_gap=0)
+    case.feed_symbol(stray_symbol1(case.rng, second), 0)
+    case.packet_tones(third, first_gap=0)
+    case.feed_symbol(other_symbol(case.rng, third, third.channel, 60.0), 0)
+    packets = [first, second, third]
+    check_tones(case, packets)
+    expect(len(case.capture_ends) == len(packets), f"heltf_back_to_back: {len(case.capture_ends)} captures")
+    for end in case.capture_ends:
+        expect(end + 1 < len(case.tones), "heltf_back_to_back: the case ends with a capture")
+        _, tag, _, idle = case.tones[end + 1]
+        starts = (tag >> 12) & 7 == KIND_HELTF and not (tag >> 16) & 1
+        expect(idle == 0 and not starts, f"heltf_back_to_back: tone {end + 1} waits or starts a capture")
+    return case
+
+
 CASES = {
     "single": case_single,
     "workload": case_workload,
@@ -1013,6 +1093,8 @@ CASES = {
     "false_detect": case_false_detect,
     "bw_mix": case_bw_mix,
     "pilots": case_pilots,
+    "heltf_count": case_heltf_count,
+    "heltf_back_to_back": case_heltf_back_to_back,
 }
 
 
