@@ -468,5 +468,11 @@ cycles per sample                          7                               bench
 format decision                            9 of 10 cycles                  bench ``format_latency_cycles``
 smoothed estimates                         about 4,200 of 9,000 cycles     bench ``estimate_latency_cycles``
 SLVT share                                 at most 25% of cells            own check
+clock skew                                 at most 100 ps at SS            own check
+clock insertion delay                      at most 500 ps at SS            own check
 static IR drop                             3% per rail                     sign-off
 =========================================  ==============================  =================================
+
+The skew budget is the spread of register clock arrivals within one clock, about a ninth of the period. Beyond it,
+hold repair on the short paths between early and late branches grows fast. The insertion budget keeps the
+uncommon part of the tree, on which the 5% derate acts, to about 25 ps.

@@ -1,6 +1,6 @@
 source flow/kit.tcl
 source flow/he_acq/setup.tcl
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
+set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build_dir/3_place.odb"}]
 if {![file exists $database]} { puts "FAIL floorplan: $database missing"; exit 1 }
 read_db $database
 set block [ord::get_db_block]
@@ -167,7 +167,18 @@ foreach inst [$block getInsts] {
 expect {$unconnected == 0} "$unconnected supply pins not on VDD or VSS"
 
 # SCAN CHAINS
-# Chains exist once some SI pin is driven by another flop; then exactly 12 start at scan_in.
+# Chains exist once some SI pin is driven by another flop; then exactly 12 start at scan_in, through the
+# port buffer and any hold buffers.
+proc driven_by_scan_in {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { if {[string match scan_in* [$bterm getName]]} { return 1 } }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 set stitched 0
 set heads 0
 foreach inst [$block getInsts] {
@@ -176,7 +187,7 @@ foreach inst [$block getInsts] {
     set qn [[$inst findITerm QN] getNet]
     if {$si ne "NULL" && $si ne $qn} {
         incr stitched
-        foreach bterm [$si getBTerms] { if {[string match scan_in* [$bterm getName]]} { incr heads } }
+        incr heads [driven_by_scan_in $si]
     }
 }
 if {$stitched} {

@@ -1,6 +1,6 @@
 source flow/kit.tcl
 source flow/he_acq/setup.tcl
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
+set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build_dir/3_place.odb"}]
 set places_file $build_dir/slice_places.txt
 foreach file [list $database $places_file] {
     if {![file exists $file]} { puts "FAIL slice: $file missing"; exit 1 }
