@@ -12,7 +12,7 @@ RTL := $(filter-out rtl/acq_clock_gate.sv,$(wildcard rtl/*.sv))
 SETTINGS := flow/kit.tcl flow/he_acq/setup.tcl $(FLOW)/lanes.txt
 FUNC_SDC := constraints/he_acq_func.sdc
 
-.PHONY: synth outline floorplan place picture check-floorplan check-slice check-early cts route final
+.PHONY: synth outline floorplan place picture check-floorplan check-slice check-early
 
 synth: $(FLOW)/1_synth.odb
 floorplan: $(FLOW)/2_floorplan.odb
@@ -64,14 +64,24 @@ check-slice: $(FLOW)/3_place.odb
 check-early: $(FLOW)/3_place.odb
 	signoff run signoff/he_acq.toml --early $(FLOW)/3_place.odb --out $(FLOW)/early
 
-# LATER STAGES
-cts route final:
-	@echo "stage $@ is not in the flow yet"; exit 1
+# BACK END
+include flow/backend.mk
+include flow/checks.mk
 
 FORCE:
+
+# POWER FEED POINTS
+# Run by hand with the outline; the result is committed.
+power-sources: $(FLOW)/2_floorplan.odb
+	$(OPENROAD) flow/power_sources.tcl 2>&1 | grep -E "^power_sources|Error"
 
 # CI
 # The test command of the README; each step's log is in build/ci/.
 ci:
 	scripts/ci.sh
-.PHONY: ci
+
+# SIGN-OFF
+# Every result from the committed files, the sign-off command and the project's own checks, with run times.
+signoff:
+	scripts/signoff.sh
+.PHONY: ci signoff power-sources

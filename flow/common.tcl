@@ -45,6 +45,13 @@ proc protect_cells {} {
     }
 }
 
+# The slice registers are fixed in place, so setup repair must not give them a wider size.
+proc protect_slices {{value 1}} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setDoNotTouch $value }
+    }
+}
+
 # CONSTRAINTS
 # The flow keeps scan_en live, so its tree is built and shift hold is repaired with the rest. Its setup
 # paths belong to the shift mode at 5 ns, so the functional setup repair leaves them out.

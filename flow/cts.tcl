@@ -17,8 +17,10 @@ report_worst_slack -max
 
 # SETUP REPAIR
 # At SS alone, so that the tree's measurements and the aclk latency are those of one corner.
+protect_slices
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5 -max_passes 10
+protect_slices 0
 lap repair
 
 # LEGALIZE

@@ -20,6 +20,7 @@ write_sdc -no_timestamp $build_dir/8_final.sdc
 # PARASITICS
 # Extraction drops the router's patches, so it runs after the database and the DEF are written. The kit
 # has one RC set, so both corners read the same SPEF, each in the session of its view.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/8_final.spef
 read_spef $build_dir/8_final.spef

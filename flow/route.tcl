@@ -18,8 +18,10 @@ report_worst_slack -max
 # REPAIR ON ROUTED WIRES
 # Setup only, at SS: hold was repaired at FF with a margin that covers the routed wires.
 global_route -start_incremental
+protect_slices
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 5
+protect_slices 0
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_groute.incremental.rpt

@@ -37,14 +37,48 @@ proc snake {members direction} {
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-set flops [lsort -integer -index 0 $flops]
+# Each clock gate puts its registers about a subtree behind the free ones, so a chain that mixes them
+# needs a hold buffer at every crossing. The flops are taken in order of their gate depth first, and a
+# chain crosses from one depth to the next at most once or twice.
+proc gate_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {![string match ICG* [[$cell getMaster] getName]]} break
+        incr depth
+        set net [[$cell findITerm CLK] getNet]
+    }
+    return $depth
+}
+
+set by_depth [dict create]
+foreach flop $flops { dict lappend by_depth [gate_depth [lindex $flop 2]] $flop }
+set ordered {}
+foreach depth [lsort -integer [dict keys $by_depth]] {
+    set members [lsort -integer -index 0 [dict get $by_depth $depth]]
+    puts "scan: [llength $members] flops behind $depth clock gates"
+    foreach member $members { lappend ordered [list $depth {*}$member] }
+}
+
+proc chain_part {members direction} {
+    set parts [dict create]
+    foreach member $members { dict lappend parts [lindex $member 0] [lrange $member 1 end] }
+    set order {}
+    foreach depth [lsort -integer [dict keys $parts]] { lappend order {*}[snake [dict get $parts $depth] $direction] }
+    return $order
+}
+
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $flop_count / $chain_count}]
     set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-    set strip [lrange $flops $first $last]
+    set strip [lrange $ordered $first $last]
     set middle [expr {[llength $strip] / 2}]
-    lappend chains [concat [snake [lrange $strip 0 [expr {$middle - 1}]] south] [snake [lrange $strip $middle end] north]]
+    lappend chains [concat [chain_part [lrange $strip 0 [expr {$middle - 1}]] south] \
+        [chain_part [lrange $strip $middle end] north]]
 }
 
 # SCAN INPUT BUFFERS
@@ -78,6 +112,8 @@ proc output_net {inst} {
     return $net
 }
 
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[[lindex $chains 0 0] findITerm SE] getNet]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [lindex $scan_inputs $chain]
     foreach inst [lindex $chains $chain] {
@@ -94,7 +130,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { error "scan_out\[$chain\] has no port buffer" }
     set buffer_input [$driver findITerm [lindex $buffer_cell 1]]
     $buffer_input disconnect
-    $buffer_input connect $previous
+
+    # scan_out stays low in functional mode, as the interface specifies, so the chain's end is gated by scan_en.
+    set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated
+    $buffer_input connect $gated
+    $gate setLocation {*}[$driver getLocation]
+    $gate setPlacementStatus PLACED
 }
 
 # TIES

@@ -43,19 +43,21 @@ def cell_models(work):
     """The kit's models renamed to the flavours of the netlist, with 1 ps on every flop output.
 
     Without that delay a flop behind a deeper branch of the clock tree samples its neighbour's new value
-    in the same time step, and the chain skips bits.
+    in the same time step, and the chain skips bits. Edge-sensitive ifnone paths are dropped, because Icarus
+    refuses them and the simulation has no delays. The shared primitives stand behind include guards, so the
+    second flavour reuses the first one's.
     """
     text = "`timescale 1ns/1ps\n"
     for name in sorted(os.listdir(CELL_MODELS)):
         if name.startswith("asap7sc7p5t_") and name.endswith(".v"):
             text += open(os.path.join(CELL_MODELS, name)).read() + "\n"
+    text = re.sub(r"^\s*ifnone\s*\(\s*(posedge|negedge)\b.*$", "", text, flags=re.M)
     text = re.sub(r"buf \((QN?), (int_fwire_IQN?)\);", r"buf #0.001 (\1, \2);", text)
     models = []
     for flavour in ("L", "SL"):
         path = os.path.join(work, f"cells_{flavour}.v")
         with open(path, "w") as handle:
-            renamed = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
-            handle.write(re.sub(r"\baltos_", f"{flavour}_altos_", renamed))
+            handle.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
         models.append(path)
     return models
 

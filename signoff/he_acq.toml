@@ -1,11 +1,11 @@
-include = "signoff/he_acq.limits.toml"
+include = ["signoff/he_acq.limits.toml", "signoff/he_acq.power.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/8_final.odb"
+gds = "build/flow/8_final.gds"
 
 # MODES
 [[mode]]
@@ -31,3 +31,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement; scan_en is low in functional mode"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access is answered with OKAY, as the register interface specifies"
