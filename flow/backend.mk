@@ -27,7 +27,7 @@ scan-sim-broken: $(FLOW)/8_final.v
 	    --break-chain 5
 
 # CLOCK TREE AND REPAIR
-$(FLOW)/5_1_setup.odb: $(FLOW)/4_scan.odb flow/cts.tcl flow/he_acq/clock.tcl $(FUNC_SDC)
+$(FLOW)/5_1_setup.odb: $(FLOW)/4_scan.odb flow/cts.tcl flow/he_acq/clock.tcl flow/scan_order.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW)/logs/5_1_setup.log | grep -E "^clock:|skew|RSZ-0062|^time|worst slack|tns|Error"
 
 $(FLOW)/5_2_hold.odb: $(FLOW)/5_1_setup.odb flow/hold.tcl $(FUNC_SDC)

@@ -7,6 +7,7 @@ set_parasitics
 # CLOCK TREE
 source flow/he_acq/clock.tcl
 lap clock_tree
+source flow/scan_order.tcl
 
 # PORT BUDGETS FROM THE TREE
 set ::clock_tree_built 1

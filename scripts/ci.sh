@@ -32,6 +32,12 @@ step early signoff run signoff/he_acq.toml --early build/flow/3_place.odb -j 8 -
 step floorplan make check-floorplan
 step slice make check-slice
 
+# OWN CHECKS
+# The placed database stands in for the final one here; make signoff runs them on the routed design.
+step reset python3 scripts/checks/reset_sim.py --work build/ci/reset_sim
+step slvt make check-slvt ODB=build/flow/3_place.odb CHECK_DIR=build/ci/checks
+step selftest make check-selftest CHECK_DIR=build/ci/checks
+
 echo "CI time $(( $(date +%s) - started )) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -82,14 +82,15 @@ proc register_mean {clock} {
 }
 
 # Nearest legal site to a point for a cell, clear of the macros and their halo
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+
 proc free_site {master x y} {
-    global block macro_halo dbu
+    global block macro_halo dbu macro_boxes
     set width [$master getWidth]
     set halo [expr {round($macro_halo * $dbu)}]
-    set macro_boxes {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
-    }
     set best {}
     set best_distance 1e12
     foreach row [$block getRows] {
@@ -140,8 +141,107 @@ proc feed_from_tree {pin target name} {
     puts [format "clock: %s from %s, estimate off by %.0f ps" [[$pin getInst] getName] [$best getName] $best_error]
 }
 
+# FREE BRANCHES
+# The tree builder hangs each clock gate on a leaf and builds the gate's own subtree below it, so gated
+# registers come 100 to 170 ps after the free ones at SS. Each leaf's free registers get delay buffers
+# ahead of them, one a round, until they meet the gated registers' mean.
+proc free_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} continue
+        lappend pins $iterm
+    }
+    return $pins
+}
+
+# Register clock arrivals in ps at SS, by pin name as OpenSTA writes it
+proc register_arrivals {} {
+    set arrivals [dict create]
+    dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+        dict set arrivals [get_full_name $pin] [expr {[lindex [dict values $corners] 0] * 1e12}]
+    }
+    return $arrivals
+}
+
+proc pin_name {iterm} {
+    return [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+proc group_mean {group arrivals} {
+    set times {}
+    foreach iterm $group {
+        if {[dict exists $arrivals [pin_name $iterm]]} { lappend times [dict get $arrivals [pin_name $iterm]] }
+    }
+    return [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : -1}]
+}
+
+proc pad_group {group name} {
+    global block pad_master
+    set net [[lindex $group 0] getNet]
+    set x 0
+    set y 0
+    foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    lassign [free_site $pad_master [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]] site_x site_y
+    set buffer [odb::dbInst_create $block $pad_master $name]
+    set pad_net [odb::dbNet_create $block $name]
+    $pad_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pad_net
+    foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $pad_net
+    }
+    $buffer setLocation $site_x $site_y
+    $buffer setPlacementStatus PLACED
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set free_groups {}
+set free_names {}
+foreach net [register_tree $root_net] {
+    set group [free_registers $net]
+    if {![llength $group]} continue
+    lappend free_groups $group
+    foreach iterm $group { dict set free_names [pin_name $iterm] 1 }
+}
+set gated_total 0.0
+set gated_count 0
+dict for {pin arrival} [register_arrivals] {
+    if {[dict exists $free_names $pin]} continue
+    set gated_total [expr {$gated_total + $arrival}]
+    incr gated_count
+}
+set gated_mean [expr {$gated_total / $gated_count}]
+puts [format "clock: %d free registers on %d leaves, gated registers' mean %.0f ps at SS" [dict size $free_names] \
+    [llength $free_groups] $gated_mean]
+
+set pad_count 0
+for {set round 0} {$round < 8} {incr round} {
+    set added 0
+    set arrivals [register_arrivals]
+    set means [lmap group $free_groups { group_mean $group $arrivals }]
+    foreach group $free_groups mean $means {
+        if {$mean < 0 || $gated_mean - $mean < 15} continue
+        pad_group $group clock_pad_$pad_count
+        incr pad_count
+        incr added
+    }
+    estimate_parasitics -placement
+    if {!$added} break
+}
+set arrivals [register_arrivals]
+set free_arrivals [lsearch -all -inline -not [lmap group $free_groups { group_mean $group $arrivals }] -1]
+puts [format "clock: %d delay buffers, free leaves now %.0f to %.0f ps at SS" $pad_count \
+    [tcl::mathfunc::min {*}$free_arrivals] [tcl::mathfunc::max {*}$free_arrivals]]
+
 set target [register_mean clk]
 set tree_nets [register_tree $root_net]
 
