@@ -5,8 +5,10 @@ read_sdc constraints/he_acq_func.sdc
 set_parasitics
 
 # FILL
-# Plain fill only: decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fill only: decap cells placed after routing can break spacing to the wires. The filler takes the
+# threshold flavour of its neighbours, so both flavours are offered.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 lap fill
@@ -14,7 +16,7 @@ lap fill
 # FINAL DATABASE
 save_stage 8_final
 write_def $build_dir/8_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build_dir/8_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build_dir/8_final.v
 write_sdc -no_timestamp $build_dir/8_final.sdc
 
 # PARASITICS
