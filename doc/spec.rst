@@ -350,8 +350,10 @@ outside the ranges read zero after smoothing and stale data never reaches the eq
 Each engine takes 2 x 2048 cycles plus its pipeline, and waits one cycle whenever the estimate port takes its
 SRAM. The estimate-done event is queued when both engines have written their last word. From the last HE-LTF
 tone to that event takes about 4,200 cycles, against the bound of 9,000. While smoothing runs, ``tone_tready``
-is low, so the next packet's tones wait. The FFT controller sends nothing to the block between the HE-LTF and
-the next packet's L-SIG, so this costs nothing in normal operation.
+is low, so the next packet's tones wait. Because ``tone_tready`` is registered, up to three tones offered right
+after the last HE-LTF tone are taken before it falls. They are held and processed after smoothing, in order.
+The FFT controller sends nothing to the block between the HE-LTF and the next packet's L-SIG, so this costs
+nothing in normal operation.
 
 Estimate port. A request with address ``A`` reads the word of ``A`` in all four pairs and returns, 4 cycles
 later, the 32-bit estimates of ``A`` for pairs 0 to 3 in ``est_data`` bits 31:0 to 127:96. The pipeline is:

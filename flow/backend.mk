@@ -65,6 +65,7 @@ $(FLOW)/8_final.gds: $(FLOW)/8_final.def $(GDS_DIR)/he_acq.lyt
 
 # VIEWS
 # Each corner's timing model is written in a session of its own, so the fast view keeps its own delays.
-$(VIEWS)/he_acq_%.lib: $(FLOW)/8_final.odb $(FLOW)/8_final.spef flow/views.tcl
+$(VIEWS)/he_acq_%.lib: $(FLOW)/8_final.odb $(FLOW)/8_final.spef flow/views.tcl $(FUNC_SDC)
 	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_$*.log | grep -E "^views|Error"
-	@if [ "$*" = SS ]; then cp $(FLOW)/8_final.v $(VIEWS)/he_acq.v; cp $(FLOW)/8_final.spef $(VIEWS)/he_acq.spef; fi
+	@if [ "$*" = SS ]; then cp $(FLOW)/8_final.v $(VIEWS)/he_acq.v; cp $(FLOW)/8_final.spef $(VIEWS)/he_acq.spef; \
+	    cp $(FLOW)/8_final.sdc $(VIEWS)/he_acq.sdc; fi
