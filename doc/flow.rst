@@ -13,9 +13,15 @@ floorplan      ``flow/he_acq/floorplan.tcl``  macros, pins, taps, power grid: ``
 slices         ``flow/he_acq/slice.tcl``   fixed slice registers: ``3_1_slice.odb``
 placement      ``flow/place.tcl``          ``3_2_global.odb``
 repair         ``flow/repair.tcl``         repair at SS and detailed placement: ``3_place.odb``
+scan           ``flow/scan.tcl``           12 chains by location and gate depth: ``4_scan.odb``
+clock tree     ``flow/cts.tcl``            tree, delay buffers, leaf order, setup repair: ``5_1_setup.odb``
+hold           ``flow/hold.tcl``           hold repair at SS and FF, ``func`` then ``shift``: ``5_cts.odb``
+global route   ``flow/route.tcl``          routing guides and repair: ``6_groute.odb``
+detail route   ``flow/detail_route.tcl``   ``7_route.odb``, router violations
+final          ``flow/final.tcl``          fill, ``8_final.odb``, DEF, netlist, SDC, SPEF
+GDS            ``flow/backend.mk``         ``8_final.gds`` by KLayout from the DEF
+views          ``flow/views.tcl``          LEF, Liberty at SS and FF (one session each), netlist, SPEF, SDC
 =============  ==========================  =============================================================
-
-The clock tree, routing and the later stages are not part of the flow yet.
 
 Outline
 -------
@@ -46,3 +52,16 @@ Settings by stage
   took 14 minutes and ended no better after repair.
 - Repair: ``repair_design`` and ``repair_timing`` at SS with estimated placement parasitics and clock wires on
   M5, then ``global_connect`` for the new buffers and detailed placement.
+- Scan: flops are cut into 12 chains of equal length, taken in order of the number of clock gates ahead of
+  them and then west to east, each chain in a snake that starts and ends at the north edge. After the tree
+  each chain is reordered leaf by leaf. The slice registers stay where the slice script put them.
+- Clock tree: one BUFx12 tree from the north pin without insertion-delay balancing. The ``aclk`` gate stands
+  under the pin and is fed from the tree net whose arrival suits its branch, and each SRAM gets its own buffer
+  on the register tree, 50 ps ahead of the register mean. The free registers' leaves get BUFx4 delay buffers
+  until they meet the mean of the registers behind clock gates. The SDC is then read again with
+  ``::clock_tree_built`` set, so the port budgets count from the built tree.
+- Hold: both corners loaded, a margin of 10 ps, ``func`` first and then ``shift``. Setup repair leaves the fixed
+  slice registers at their size.
+- Routing: signals on M2 to M7, a layer adjustment of 0.25 and 0.4 on M2, setup repair on global-route
+  parasitics, then detailed routing on 8 threads.
+- Final: LVT and SLVT fillers, the DEF and netlist written before extraction, SPEF from the kit's RC rules.

@@ -69,3 +69,8 @@ $(VIEWS)/he_acq_%.lib: $(FLOW)/8_final.odb $(FLOW)/8_final.spef flow/views.tcl $
 	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_$*.log | grep -E "^views|Error"
 	@if [ "$*" = SS ]; then cp $(FLOW)/8_final.v $(VIEWS)/he_acq.v; cp $(FLOW)/8_final.spef $(VIEWS)/he_acq.spef; \
 	    cp $(FLOW)/8_final.sdc $(VIEWS)/he_acq.sdc; fi
+
+# PICTURE
+$(FLOW)/8_final.png: $(FLOW)/8_final.gds flow/layout_picture.py
+	klayout -zz -r flow/layout_picture.py -rd gds_file=$< -rd layer_file=$(KIT)/KLayout/asap7.lyp \
+	    -rd png_file=$@ -rd width=900

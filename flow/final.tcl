@@ -13,6 +13,18 @@ global_connect
 check_placement -verbose
 lap fill
 
+# NAMES
+# The tree's delay buffers share their names with their nets, which a Verilog netlist can't hold.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed apart from their instances"
+
 # FINAL DATABASE
 save_stage 8_final
 write_def $build_dir/8_final.def

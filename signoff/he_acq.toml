@@ -37,3 +37,8 @@ reason = "scan chains are stitched by location after global placement; scan_en i
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every access is answered with OKAY, as the register interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored, as the register interface specifies"

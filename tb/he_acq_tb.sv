@@ -201,6 +201,7 @@ module he_acq_tb;
   longint core_reset_end = -100;
   int core_reset_length = 0;
   bit core_first_high = 1'b0;
+  bit power_on = 1'b1;
   bit core_ignore = 1'b1;
   bit core_starting = 1'b0;
   bit core_settled = 1'b0;
@@ -432,6 +433,7 @@ module he_acq_tb;
     end else begin
       if (core_low_run > 0) begin
         core_first_high = 1'b1;
+        power_on = 1'b0;
         core_reset_end = cycle;
         core_reset_length = core_low_run;
         tready_recovered = 1'b0;
@@ -1013,7 +1015,9 @@ module he_acq_tb;
     drive_samples(upcoming);
     drive_tones(upcoming);
     drive_estimates(upcoming);
-    evt_tready = !evt_hold && (!evt_random || $urandom_range(0, 99) < evt_ready_percent);
+    // Outputs are undefined for the first 3 cycles of a reset, and at power-on no real event can wait.
+    evt_tready = !evt_hold && (!evt_random || $urandom_range(0, 99) < evt_ready_percent) &&
+                 !(power_on && upcoming < core_reset_from + 3);
   end
 
   // AXI4-LITE
