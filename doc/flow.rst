@@ -4,24 +4,24 @@ Flow notes
 The flow is a small Tcl library on Yosys and OpenROAD, driven by make. Each stage reads the database of the one
 before it from ``build/flow/`` and writes its own, so a stage can be run again alone.
 
-=============  ==========================  =============================================================
-stage          script                      result
-=============  ==========================  =============================================================
-synthesis      ``flow/synth.tcl``          ``1_synth.v``, ``1_synth.odb``, cells by unit
-outline        ``flow/outline.tcl``        ``flow/he_acq/outline.tcl`` (generated, committed)
-floorplan      ``flow/he_acq/floorplan.tcl``  macros, pins, taps, power grid: ``2_floorplan.odb``
-slices         ``flow/he_acq/slice.tcl``   fixed slice registers: ``3_1_slice.odb``
-placement      ``flow/place.tcl``          ``3_2_global.odb``
-repair         ``flow/repair.tcl``         repair at SS and detailed placement: ``3_place.odb``
-scan           ``flow/scan.tcl``           12 chains by location and gate depth: ``4_scan.odb``
-clock tree     ``flow/cts.tcl``            tree, delay buffers, leaf order, setup repair: ``5_1_setup.odb``
-hold           ``flow/hold.tcl``           hold repair at SS and FF, ``func`` then ``shift``: ``5_cts.odb``
-global route   ``flow/route.tcl``          routing guides and repair: ``6_groute.odb``
-detail route   ``flow/detail_route.tcl``   ``7_route.odb``, router violations
-final          ``flow/final.tcl``          fill, ``8_final.odb``, DEF, netlist, SDC, SPEF
-GDS            ``flow/backend.mk``         ``8_final.gds`` by KLayout from the DEF
-views          ``flow/views.tcl``          LEF, Liberty at SS and FF (one session each), netlist, SPEF, SDC
-=============  ==========================  =============================================================
+=============  ===============================  ==================================================================
+stage          script                           result
+=============  ===============================  ==================================================================
+synthesis      ``flow/synth.tcl``               ``1_synth.v``, ``1_synth.odb``, cells by unit
+outline        ``flow/outline.tcl``             ``flow/he_acq/outline.tcl`` (generated, committed)
+floorplan      ``flow/he_acq/floorplan.tcl``    macros, pins, taps, power grid: ``2_floorplan.odb``
+slices         ``flow/he_acq/slice.tcl``        fixed slice registers: ``3_1_slice.odb``
+placement      ``flow/place.tcl``               ``3_2_global.odb``
+repair         ``flow/repair.tcl``              repair at SS and detailed placement: ``3_place.odb``
+scan           ``flow/scan.tcl``                12 chains by location and gate depth: ``4_scan.odb``
+clock tree     ``flow/cts.tcl``                 tree, delay buffers, leaf order, setup repair: ``5_1_setup.odb``
+hold           ``flow/hold.tcl``                hold repair at SS and FF, ``func`` then ``shift``: ``5_cts.odb``
+global route   ``flow/route.tcl``               routing guides and repair: ``6_groute.odb``
+detail route   ``flow/detail_route.tcl``        ``7_route.odb``, router violations
+final          ``flow/final.tcl``               fill, ``8_final.odb``, DEF, netlist, SDC, SPEF
+GDS            ``flow/backend.mk``              ``8_final.gds`` by KLayout from the DEF
+views          ``flow/views.tcl``               LEF, Liberty at SS and FF (one session each), netlist, SPEF, SDC
+=============  ===============================  ==================================================================
 
 Outline
 -------
@@ -35,9 +35,10 @@ The core is sized from the synthesized netlist at 20 lanes:
 With a height of 1.5 times the width, the core is 172.368 x 258.660 um after rounding to the site and row grid.
 The two estimate tiers of 84 um each leave a middle band of about 90 um for the estimator and the east pins.
 
-Placement grows the standard-cell area by repair buffers, and the clock tree and hold buffers will add more.
-The utilization after placement is 56.26%; the routed figure will be higher, so the outline may need a growth
-allowance before the RTL is frozen.
+Placement grows the standard-cell area by repair buffers, and the clock tree and hold buffers add more. The
+utilization was 56.26% after placement and 58.41% after routing (run b2), with 13,970 um2 of standard cells and
+112 um2 of taps. For 56% at an aspect of 1.5 those routed areas need 46,500 um2 of core, 176.07 x 264.11 um, so
+the outline grows by that much when the RTL is frozen.
 
 Settings by stage
 -----------------

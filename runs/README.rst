@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that reached a stage. Slack is setup at SS in ``func`` in ps (placement: estimated wires and
-ideal clocks; global route: global-route parasitics). Hold needs the clock tree and is not measured before it.
+ideal clocks; global route: global-route parasitics; final: the flow's own extraction). Hold is at FF and needs
+the clock tree. DRC is the detailed router's count. The sign-off figures of run b2 are in ``backend_20.rst``.
 
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
 run    stage reached               lanes  WNS (ps)    TNS (ps)     hold    overflow    DRC    cells         record
@@ -14,6 +15,9 @@ p3     global route estimate       32     -89.8       -10,855      n/a     0    
 p4     placement                   20     -10.2       -62.7        n/a     n/a         n/a    90,519        ``place_lanes20.rst``
 p4     global route estimate       20     -33.8       -3,929       n/a     0           n/a    90,519        ``place_lanes20.rst``
 b1     global route (after tree)   32     -52.8       -2,014       +3.5    not read    n/a    not read      ``backend_first.rst``
+b2a    global route (after tree)   20     -115.9      -5,952       n/a     0           n/a    not read      ``backend_20.rst``
+b2     global route (after tree)   20     -0.8        -2.0         +3.4    0           n/a    95,109        ``backend_20.rst``
+b2     final (extracted)           20     -27.1       -261.8       -2.7    0           0      95,109        ``backend_20.rst``
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
 
 Area is in the run records. The choice of ``LANES`` is recorded in ``synth_lanes.rst``.
