@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed twice against the requirements before any RTL was written. Each row is a failing case
 worked through the plan, the fix that the specification now carries, and the test or run that covers it. Rows
-R1 to R8 come from the first review, rows S1 to S6 from the second, and rows T1 to T3 were found while writing
-the specification.
+R1 to R8 come from the first review, rows S1 to S6 from the second, rows T1 to T3 were found while writing
+the specification, and rows U1 and U2 came from the checks of the first routed run.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +141,16 @@ the specification.
      - low
      - The interface description defines that inputs at the first edge with the reset high are ignored.
      - Bench runs ``rst_core`` and ``rst_axi`` (an access in the first cycle after each reset).
+   * - U1
+     - After scan stitching the last flop of each chain drives ``scan_out``, which then toggles in functional
+       mode and is unknown after reset, while the interface calls it low in ``func``.
+     - low
+     - Each chain's end passes an AND gate with ``scan_en`` in the scan stage.
+     - Reset simulation on the final netlist (``make check-reset``); equivalence with ``scan_en`` at 0.
+   * - U2
+     - From a random start state the event queue can show a valid event in the first cycles of the power-on
+       reset, before the reset has acted, and a consumer with ``evt_tready`` high takes it.
+     - low
+     - The interface leaves outputs undefined for the first 3 cycles of a reset, so a consumer must not take
+       events there; the bench holds ``evt_tready`` low in those cycles at power-on.
+     - Gate-level runs of every bench test from three random starts and from all ones (sign-off gatesim).

@@ -119,6 +119,9 @@ It builds every result from the committed files (the back end after placement ta
 minutes of it in detailed routing on 8 threads), runs `signoff run signoff/he_acq.toml` in full, and then the
 own checks on the final database: floorplan, slice, utilization, SLVT share, clock skew and insertion at SS and
 FF, the reset simulation on the RTL and the final netlist, the scan shift simulation through every chain and
-its run on a broken chain, and the self-test. It prints each step's time and result. The hand-off views are in
+its run on a broken chain, and the self-test. It prints each step's time and result. On commit `4fcc75f`, with
+the build already made, it took 3,211 s: 2,326 s for the sign-off run and 818 s for the own checks. Of the own
+checks, slice, SLVT share, reset, both scan runs and the self-test passed; utilization (58.41%, also read by the
+floorplan check) and clock skew (122.3 ps) failed. The hand-off views are in
 `build/flow/views/` (`he_acq.lef`, `he_acq_SS.lib`, `he_acq_FF.lib`, `he_acq.v`, `he_acq.spef`, `he_acq.sdc`) and
 the GDS is `build/flow/8_final.gds`.
