@@ -108,8 +108,8 @@ through placement, `signoff run --early` on the placed database (constraints, ex
 endpoints, taps), the floorplan check (utilization, aspect, macro places and orientation, channel keep-outs, pin
 sides and layers, supply layers, every supply pin on VDD or VSS, scan chains), the slice check, the four-state
 reset simulation of the RTL, the SLVT share of the placement, and the self-test that plants a fault for each own
-check. CI calls it from `.ci/run`. From a clean clone of commit `2b78525` it took 1,207 s; the flow through
-placement is 606 s of that and the bench with coverage and mutants 382 s.
+check. CI calls it from `.ci/run`. From a clean clone of commit `e1809f7` it took 925 s; the flow through
+placement is 484 s of that and the bench with coverage and mutants 267 s.
 
 ## Sign-off
 
