@@ -53,8 +53,9 @@ netlist, structure, crossings, placement, macros, grid, routing, antenna, power,
 the constraint checks.
 
 The design is not signed off. That run ended SIGNOFF FAIL, because the pending list still named checks that
-now pass; the list has since been renewed from the run, and these misses stand in `signoff/pending`, each with
-its figure:
+now pass. The list was renewed from it, and a second run of every check but the bench group on commit `e1809f7`
+then found nothing failed off the list (its goals check had no bench figures to read, since the bench did not
+run). These misses stand in `signoff/pending`, each with its figure:
 - Setup in `func` at SS: -27.1 ps on 42 endpoints of the estimator's read path. Hold at FF: -2.7 ps on 2 scan
   paths in `func` and 3 in `shift`.
 - Slew: 20 pins over the 320 ps limit at SS. Clocks: port skew 45.5 ps against 44.65 ps on 2 port registers,
