@@ -4,7 +4,7 @@
 packets in two receive chains sampled at 160 Msps, measures the coarse CFO and the symbol timing, decides the
 packet format from the FFT's tones of L-SIG and the two symbols after it, and turns the HE-LTF tones into
 smoothed 2x2 channel estimates that the equalizer reads. It is one flat block on ASAP7 with ten SRAM macros,
-closed at 1.12 GHz (893 ps) at the SS corner with 5% OCV.
+aimed at 1.12 GHz (893 ps) at the SS corner with 5% OCV, and routed but not yet closed there.
 
 ![Routed he_acq](doc/layout_routed.png)
 
@@ -69,9 +69,9 @@ run). These misses stand in `signoff/pending`, each with its figure:
 - The run record `runs/signoff.csv` is not written yet.
 
 Also open:
-- The own clock check reads 122.3 ps of skew on `clk` at SS with the extracted SPEF, over the budget of 100 ps, and the routed utilization
-  is 58.41%, over the 56% target; 56% at an aspect of 1.5 needs a core of 176.07 x 264.11 um for the routed
-  areas.
+- The own clock check reads 122.3 ps of skew on `clk` at SS with the extracted SPEF, over the budget of
+  100 ps, and the routed utilization is 58.41%, over the 56% target; 56% at an aspect of 1.5 needs a core of
+  176.07 x 264.11 um for the routed areas.
 - The AXI4-Lite read address is decoded before the read data register, so that input is not registered at the
   block edge as the plan asks.
 - The planned size of about 50,000 placed cells is not reachable with the function as specified; the design
