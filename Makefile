@@ -12,7 +12,7 @@ RTL := $(filter-out rtl/acq_clock_gate.sv,$(wildcard rtl/*.sv))
 SETTINGS := flow/kit.tcl flow/he_acq/setup.tcl $(FLOW)/lanes.txt
 FUNC_SDC := constraints/he_acq_func.sdc
 
-.PHONY: synth outline floorplan place picture check-floorplan check-slice check-early
+.PHONY: synth floorplan place picture check-floorplan check-slice check-early
 
 synth: $(FLOW)/1_synth.odb
 floorplan: $(FLOW)/2_floorplan.odb
@@ -32,11 +32,6 @@ $(FLOW)/1_synth.v: $(RTL) flow/synth.tcl flow/acq_clock_gate.sv flow/scan_map.v 
 $(FLOW)/1_synth.odb: $(FLOW)/1_synth.v flow/synth_db.tcl flow/common.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/synth_db.tcl 2>&1 | tee $(FLOW)/logs/1_synth_db.log | grep -E "Design area|stage|Error"
 	cat $(FLOW)/reports/1_synth.units.txt
-
-# OUTLINE
-# Run by hand until the RTL is frozen; the result is committed and then stays fixed.
-outline: $(FLOW)/1_synth.odb
-	$(OPENROAD) flow/outline.tcl 2>&1 | tee $(FLOW)/logs/outline.log | tail -4
 
 # FLOORPLAN
 $(FLOW)/2_floorplan.odb: $(FLOW)/1_synth.odb flow/he_acq/floorplan.tcl flow/he_acq/power.tcl flow/he_acq/outline.tcl
@@ -67,6 +62,7 @@ check-early: $(FLOW)/3_place.odb
 # BACK END
 include flow/backend.mk
 include flow/checks.mk
+include flow/pictures.mk
 
 FORCE:
 

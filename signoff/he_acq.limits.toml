@@ -87,3 +87,10 @@ max = 10
 [[goal]]
 figure = "bench_max_estimate_latency_cycles"
 max = 9000
+
+# Outline fixed at RTL freeze: the routed cell, tap and macro areas of the first full pass (26,040.2 um2)
+# at 56% utilization and an aspect of 1.5 give a core of 176.094 x 264.330 um (3,261 sites by 979 rows)
+# and, with the 1.08 um margin, a die of 178.254 x 266.490 um.
+[[goal]]
+figure = "die_area_um2"
+max = 47504
