@@ -151,10 +151,17 @@ register value. Byte strobes are honoured on every writable register. Writes to 
 addresses change nothing, and reads of unmapped addresses return zero, both with OKAY. Address bits 1:0 are
 ignored.
 
-A read and a write of the same register in the same ``aclk`` cycle: the read returns the value from before the
-write. A write of a configuration register while a packet is in flight takes effect for whatever sample or
-tone the affected unit handles next, so the results of that packet are those of a mix of the old and new
-values. Software writes the configuration between packets.
+A read address taken at ``aclk`` edge ``t`` is held in a register, the register map is read at edge ``t + 1``, and
+``s_axi_rvalid`` is high from edge ``t + 1`` until the edge that takes the data with ``s_axi_rready``.
+``s_axi_arready`` falls at edge ``t`` and rises again at the edge that takes the data, so one read is open at a
+time and back-to-back reads take their addresses three ``aclk`` cycles apart. A write is complete at the edge that
+takes the later of its address and data, ``s_axi_bvalid`` rises at that edge, and the register changes one edge
+later.
+
+A read and a write of the same register taken at the same edge: the read returns the value from before the
+write. A write of a configuration register while a packet is in flight takes effect for whatever sample or tone
+the affected unit handles next, so the results of that packet are those of a mix of the old and new values.
+Software writes the configuration between packets.
 
 Register map
 ~~~~~~~~~~~~

@@ -364,8 +364,12 @@ otherwise.
 Control and events
 ~~~~~~~~~~~~~~~~~~
 
-The configuration and status registers sit in the ``aclk`` domain and are read directly by the core, which runs
-on the same tree. The sample counter sits in the sample front and counts accepted samples.
+The configuration and status registers sit in the ``aclk`` domain and are read directly by the core, which runs on
+the same tree. The AXI4-Lite slave registers the read address when it takes it and decodes the register map from
+that register, so a read answers one ``aclk`` cycle later than it would from the port. A completed write reaches
+the register map through registers as well, one edge after its response is raised. This keeps the decode out of
+the paths from the ports, which already spend 890 ps of the ``aclk`` cycle outside the block, into the read data
+and configuration registers. The sample counter sits in the sample front and counts accepted samples.
 
 The event queue holds 8 events of 64 bits and drives the event stream (``evt_tvalid``, ``evt_tready``,
 ``evt_tdata``):

@@ -44,20 +44,19 @@ module ctrl_axi (
   logic        aw_held;
   logic        w_held;
   logic        bvalid;
+  logic        write_take;
 
   assign aw_take = s_axi_awvalid & awready_q;
   assign w_take  = s_axi_wvalid & wready_q;
 
-  // A write takes effect at the edge that takes the later of its address and data, so the part taken at that
-  // edge comes straight from the port.
-  assign write_en     = (aw_take | aw_held_q) & (w_take | w_held_q);
-  assign write_word   = aw_held_q ? aw_word_q : s_axi_awaddr[11:2];
-  assign write_data   = w_held_q ? w_data_q : s_axi_wdata;
-  assign write_strobe = w_held_q ? w_strobe_q : s_axi_wstrb;
+  // A write is complete at the edge that takes the later of its address and data, and reaches the register
+  // map one edge later through the write registers, so no port drives the register map through logic. A read
+  // taken at the same edge as the write therefore still returns the old value.
+  assign write_take = (aw_take | aw_held_q) & (w_take | w_held_q);
 
-  assign aw_held = (aw_take | aw_held_q) & !write_en;
-  assign w_held  = (w_take | w_held_q) & !write_en;
-  assign bvalid  = write_en | (bvalid_q & !s_axi_bready);
+  assign aw_held = (aw_take | aw_held_q) & !write_take;
+  assign w_held  = (w_take | w_held_q) & !write_take;
+  assign bvalid  = write_take | (bvalid_q & !s_axi_bready);
 
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
@@ -66,12 +65,22 @@ module ctrl_axi (
       bvalid_q  <= 1'b0;
       aw_held_q <= 1'b0;
       w_held_q  <= 1'b0;
+      write_en  <= 1'b0;
     end else begin
       awready_q <= !aw_held & !bvalid;
       wready_q  <= !w_held & !bvalid;
       bvalid_q  <= bvalid;
       aw_held_q <= aw_held;
       w_held_q  <= w_held;
+      write_en  <= write_take;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (write_take) begin
+      write_word   <= aw_held_q ? aw_word_q : s_axi_awaddr[11:2];
+      write_data   <= w_held_q ? w_data_q : s_axi_wdata;
+      write_strobe <= w_held_q ? w_strobe_q : s_axi_wstrb;
     end
   end
 
@@ -95,28 +104,39 @@ module ctrl_axi (
 
   // READ CHANNELS
   logic        arready_q;
+  logic        read_wait_q;                 // address held, data taken at the next edge
   logic        rvalid_q;
+  logic [9:0]  ar_word_q;
   logic [31:0] rdata_q;
   logic        ar_take;
   logic        rvalid;
 
   assign ar_take   = s_axi_arvalid & arready_q;
-  assign read_word = s_axi_araddr[11:2];
-  assign rvalid    = ar_take | (rvalid_q & !s_axi_rready);
+  assign read_word = ar_word_q;
+  assign rvalid    = read_wait_q | (rvalid_q & !s_axi_rready);
 
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
-      arready_q <= 1'b0;
-      rvalid_q  <= 1'b0;
+      arready_q   <= 1'b0;
+      read_wait_q <= 1'b0;
+      rvalid_q    <= 1'b0;
     end else begin
-      arready_q <= !rvalid;
-      rvalid_q  <= rvalid;
+      arready_q   <= !ar_take & !rvalid;
+      read_wait_q <= ar_take;
+      rvalid_q    <= rvalid;
     end
   end
 
-  // read data is taken at the address edge, before a write that takes effect at the same edge
+  // The read mux decodes this register, not s_axi_araddr, to keep the port off the read data path. arready
+  // stays low until rready takes the data, so the address holds for the whole read.
   always_ff @(posedge aclk) begin
     if (ar_take) begin
+      ar_word_q <= s_axi_araddr[11:2];
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (read_wait_q) begin
       rdata_q <= read_data;
     end
   end

@@ -102,8 +102,8 @@ module ltf_est (
   logic       engine_write;
   logic       engine_half;
   logic [7:0] engine_addr;
-  logic       engine_read_load;
-  logic [3:0] engine_read_select;
+  logic       engine_next_load;
+  logic [3:0] engine_next_select;
   logic       pilot_repair;
   logic       pilot_near;
   logic       pilot_left_in;
@@ -133,8 +133,8 @@ module ltf_est (
     .sram_write       (engine_write),
     .sram_half        (engine_half),
     .sram_addr        (engine_addr),
-    .read_load        (engine_read_load),
-    .read_select      (engine_read_select),
+    .next_read_load   (engine_next_load),
+    .next_read_select (engine_next_select),
     .pilot_repair     (pilot_repair),
     .pilot_near       (pilot_near),
     .pilot_left_in    (pilot_left_in),
@@ -152,8 +152,6 @@ module ltf_est (
   logic       step_clk;
   logic       read_clk;
   logic [3:0] write_clk;
-  logic       read_load;
-  logic [3:0] read_select;
   logic       write_shift;
 
   acq_clock_gate u_step_gate (
@@ -179,9 +177,33 @@ module ltf_est (
     );
   end
 
-  assign read_load = capture_read_load || (busy && engine_read_load);
-  assign read_select = capture_read_load ? capture_read_select : engine_read_select;
   assign write_shift = capture_combine || busy;
+
+  // READ WORD CONTROLS
+  // Each read word load and select drives 256 muxes, so the engine's part is registered once per chain and
+  // tone slot from the engine's next state and merged with the capture's part next to the slot.
+  logic [1:0][3:0]       engine_load_q;
+  logic [1:0][3:0][3:0]  engine_select_q;
+  logic [1:0][3:0]       read_load;
+  logic [1:0][3:0][3:0]  read_select;
+
+  always_ff @(posedge clk) begin
+    for (int chain = 0; chain < 2; chain++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        engine_load_q[chain][slot] <= engine_next_load;
+        engine_select_q[chain][slot] <= engine_next_select;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int chain = 0; chain < 2; chain++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        read_load[chain][slot] = capture_read_load || engine_load_q[chain][slot];
+        read_select[chain][slot] = capture_read_load ? capture_read_select : engine_select_q[chain][slot];
+      end
+    end
+  end
 
   // DATAPATH
   // The coefficients come a long way from the configuration registers and fan out to every
@@ -206,8 +228,8 @@ module ltf_est (
       .read_clk       (read_clk),
       .write_clk      (write_clk),
       .rdata          (capture_q[4*chain +: 4]),
-      .read_load      (read_load),
-      .read_select    (read_select),
+      .read_load      (read_load[chain]),
+      .read_select    (read_select[chain]),
       .tone           (head_data[32*chain +: 32]),
       .tone_slot      (head_slot),
       .write_shift    (write_shift),

@@ -18,8 +18,8 @@ module ltf_est_engine (
   output logic              sram_write,
   output logic              sram_half,
   output logic [7:0]        sram_addr,
-  output logic              read_load,
-  output logic [3:0]        read_select,
+  output logic              next_read_load,   // read word controls for the next cycle
+  output logic [3:0]        next_read_select,
   output logic              pilot_repair,
   output logic              pilot_near,
   output logic              pilot_left_in,
@@ -46,16 +46,17 @@ module ltf_est_engine (
   logic [11:0] read_pos_q;
   logic [1:0]  write_pass_q;
   logic [11:0] write_pos_q;
+  logic        running_next;
+  logic [1:0]  read_pass_next;
+  logic [11:0] read_pos_next;
   logic        read_live;
   logic        read_now;
-  logic        load_now;
   logic        write_now;
   logic        access_half;
   logic        last_write;
 
   assign read_live = !read_pos_q[11] && (read_pass_q == 2'd0 || (read_pass_q == 2'd1 && packet_two));
   assign read_now = read_live && read_pos_q[1:0] == 2'd0;
-  assign load_now = read_pos_q[1:0] == 2'd2;
   assign write_now = !write_pos_q[11] && !write_pass_q[1] && write_pos_q[1:0] == 2'd0;
   assign access_half = read_now ? !read_pos_q[10] : !write_pos_q[10];
 
@@ -63,29 +64,45 @@ module ltf_est_engine (
   assign step = running && !((read_now || write_now) && port_take[access_half]);
   assign last_write = write_now && write_pass_q == 2'd1 && write_pos_q == LastWord;
 
+  always_comb begin
+    running_next = running;
+    read_pass_next = read_pass_q;
+    read_pos_next = read_pos_q;
+    if (reset) begin
+      running_next = 1'b0;
+      read_pass_next = '0;
+      read_pos_next = '0;
+    end else if (start) begin
+      running_next = 1'b1;
+      read_pass_next = 2'd0;
+      read_pos_next = 12'd0;
+    end else if (step) begin
+      if (last_write) begin
+        running_next = 1'b0;
+      end
+      if (read_pos_q == PassEnd) begin
+        read_pos_next = 12'd0;
+        read_pass_next = read_pass_q + 2'd1;
+      end else begin
+        read_pos_next = read_pos_q + 12'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    running <= running_next;
+    read_pass_q <= read_pass_next;
+    read_pos_q <= read_pos_next;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      running <= 1'b0;
-      read_pass_q <= '0;
-      read_pos_q <= '0;
       write_pass_q <= '0;
       write_pos_q <= '0;
     end else if (start) begin
-      running <= 1'b1;
-      read_pass_q <= 2'd0;
-      read_pos_q <= 12'd0;
       write_pass_q <= 2'd3;
       write_pos_q <= WriteStart;
     end else if (step) begin
-      if (last_write) begin
-        running <= 1'b0;
-      end
-      if (read_pos_q == PassEnd) begin
-        read_pos_q <= 12'd0;
-        read_pass_q <= read_pass_q + 2'd1;
-      end else begin
-        read_pos_q <= read_pos_q + 12'd1;
-      end
       if (write_pos_q == PassEnd) begin
         write_pos_q <= 12'd0;
         write_pass_q <= write_pass_q + 2'd1;
@@ -115,9 +132,16 @@ module ltf_est_engine (
     end
   end
 
+  // READ WORD CONTROLS
   // Two steps after the read, with no SRAM access in between, the word sits in the capture register.
-  assign read_load = load_now;
-  assign read_select = read_live ? 4'(1 << {read_pass_q[0], !read_pos_q[10]}) : 4'd0;
+  // The load and select are decoded from the next counter state because the datapath registers them
+  // in many copies to spread the fanout over the read word. packet_two holds from the drain through
+  // smoothing, so its current value serves for the next cycle whenever the engine loads.
+  logic next_read_live;
+
+  assign next_read_live = !read_pos_next[11] && (read_pass_next == 2'd0 || (read_pass_next == 2'd1 && packet_two));
+  assign next_read_load = running_next && read_pos_next[1:0] == 2'd2;
+  assign next_read_select = next_read_live ? 4'(1 << {read_pass_next[0], !read_pos_next[10]}) : 4'd0;
 
   // TONE FLAGS
   logic [10:0] tone;

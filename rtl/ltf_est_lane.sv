@@ -5,8 +5,8 @@ module ltf_est_lane (
   input  logic              read_clk,
   input  logic [3:0]        write_clk,      // one per tone slot
   input  logic [3:0][127:0] rdata,          // capture registers, stream s half h at 2s+h
-  input  logic              read_load,
-  input  logic [3:0]        read_select,    // one-hot, none loads zero
+  input  logic [3:0]        read_load,      // one per tone slot
+  input  logic [3:0][3:0]   read_select,    // one-hot per tone slot, none loads zero
   input  logic [31:0]       tone,
   input  logic [1:0]        tone_slot,
   input  logic              write_shift,
@@ -98,8 +98,11 @@ module ltf_est_lane (
 
   always_comb begin
     read_word = '0;
-    for (int source = 0; source < 4; source++) begin
-      read_word = read_word | (rdata[source] & {128{read_select[source]}});
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int source = 0; source < 4; source++) begin
+        read_word[32*slot +: 32] = read_word[32*slot +: 32]
+                                 | (rdata[source][32*slot +: 32] & {32{read_select[slot][source]}});
+      end
     end
   end
 
@@ -120,11 +123,17 @@ module ltf_est_lane (
   assign stream0_result = interpolate(combine_q[33:0], 1'b1);
   assign stream1_result = interpolate(combine_q[67:34], 1'b1);
 
+  logic [127:0] read_shift;
+
+  assign read_shift = {stream1_result, read_q[127:32]};
+
   always_ff @(posedge read_clk) begin
-    if (read_load) begin
-      read_q <= read_word;
-    end else begin
-      read_q <= {stream1_result, read_q[127:32]};
+    for (int slot = 0; slot < 4; slot++) begin
+      if (read_load[slot]) begin
+        read_q[32*slot +: 32] <= read_word[32*slot +: 32];
+      end else begin
+        read_q[32*slot +: 32] <= read_shift[32*slot +: 32];
+      end
     end
   end
 
