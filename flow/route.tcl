@@ -27,6 +27,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_groute.incremental.rpt
 check_placement -verbose
 save_stage 6_groute
+source flow/congestion_map.tcl
+write_congestion_map $build_dir/reports/6_groute.gcells.txt
 lap groute_repair
 
 estimate_parasitics -global_routing
