@@ -5,11 +5,12 @@ VIEWS := $(FLOW)/views
 GDS_DIR := $(FLOW)/gds
 KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: scan scan-sim scan-sim-broken cts route final gds views
+.PHONY: scan scan-sim scan-sim-broken cts route eco final gds views
 
 scan: $(FLOW)/4_scan.odb
 cts: $(FLOW)/5_cts.odb
 route: $(FLOW)/7_route.odb
+eco: $(FLOW)/7_eco.odb
 final: $(FLOW)/8_final.odb
 gds: $(FLOW)/8_final.gds
 views: $(VIEWS)/he_acq_SS.lib $(VIEWS)/he_acq_FF.lib
@@ -43,8 +44,13 @@ $(FLOW)/6_groute.odb: $(FLOW)/5_cts.odb flow/route.tcl $(FUNC_SDC)
 $(FLOW)/7_route.odb: $(FLOW)/6_groute.odb flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW)/logs/7_route.log | grep -E "DRT-0199|^time|Error"
 
+# ECO
+# Setup, hold and slew repair on the extracted routed design; only the changed cells' nets are routed again.
+$(FLOW)/7_eco.odb: $(FLOW)/7_route.odb flow/eco.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/7_eco.log | grep -E "^eco|DRT-0199|^time|Error"
+
 # FINAL DATABASE
-$(FLOW)/8_final.odb $(FLOW)/8_final.def $(FLOW)/8_final.v $(FLOW)/8_final.spef &: $(FLOW)/7_route.odb flow/final.tcl
+$(FLOW)/8_final.odb $(FLOW)/8_final.def $(FLOW)/8_final.v $(FLOW)/8_final.spef &: $(FLOW)/7_eco.odb flow/final.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW)/logs/8_final.log | grep -E "^time|worst slack|tns|LVT|Design area|Error"
 
 # GDS
@@ -64,11 +70,49 @@ $(FLOW)/8_final.gds: $(FLOW)/8_final.def $(GDS_DIR)/he_acq.lyt
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/8_gds.log | grep -E "ERROR|WARNING|All LEF|orphan"
 
 # VIEWS
-# Each corner's timing model is written in a session of its own, so the fast view keeps its own delays.
-$(VIEWS)/he_acq_%.lib: $(FLOW)/8_final.odb $(FLOW)/8_final.spef flow/views.tcl $(FUNC_SDC)
-	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_$*.log | grep -E "^views|Error"
-	@if [ "$*" = SS ]; then cp $(FLOW)/8_final.v $(VIEWS)/he_acq.v; cp $(FLOW)/8_final.spef $(VIEWS)/he_acq.spef; \
-	    cp $(FLOW)/8_final.sdc $(VIEWS)/he_acq.sdc; fi
+# Each corner's timing model is written in a session of its own, so the fast view keeps its own delays. The
+# SS session writes the abstract as well.
+VIEW_INPUTS := $(FLOW)/8_final.odb $(FLOW)/8_final.spef flow/views.tcl flow/common.tcl $(FUNC_SDC)
+COMMITTED_VIEWS := he_acq.lef he_acq_SS.lib he_acq_FF.lib he_acq.sdc
+
+.PHONY: views-commit pin-map port-timing
+
+views: $(addprefix $(VIEWS)/,he_acq.lef he_acq.v he_acq.spef he_acq.sdc he_acq.gds he_acq_scan_chains.txt \
+    he_acq_pins.rst he_acq_port_timing.rst)
+
+$(VIEWS)/he_acq_SS.lib $(VIEWS)/he_acq_SS.arrival $(VIEWS)/he_acq.lef &: $(VIEW_INPUTS)
+	BUILD_DIR=$(FLOW) CORNER=SS $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_SS.log | grep -E "^views|Error"
+
+$(VIEWS)/he_acq_FF.lib $(VIEWS)/he_acq_FF.arrival &: $(VIEW_INPUTS)
+	BUILD_DIR=$(FLOW) CORNER=FF $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_FF.log | grep -E "^views|Error"
+
+# Netlist, parasitics, constraints and layout are the final stage's own files under the block's name.
+$(addprefix $(VIEWS)/he_acq.,v spef sdc gds): $(VIEWS)/he_acq.%: $(FLOW)/8_final.%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/he_acq_scan_chains.txt: $(FLOW)/8_final.v
+	cp $(FLOW)/reports/scan_chains.txt $@
+
+# Pin table and port timing for the integration notes
+$(VIEWS)/he_acq_pins.rst: $(FLOW)/8_final.odb flow/pin_map.tcl
+	@mkdir -p $(VIEWS)
+	BUILD_DIR=$(FLOW) $(OPENROAD) flow/pin_map.tcl 2>&1 | tee $(FLOW)/logs/pin_map.log | grep -E "^pin_map|Error"
+
+$(VIEWS)/he_acq_port_timing.rst: $(VIEWS)/he_acq_SS.lib $(VIEWS)/he_acq_FF.lib $(VIEWS)/he_acq_SS.arrival \
+        $(VIEWS)/he_acq_FF.arrival flow/port_timing.py $(FUNC_SDC)
+	python3 flow/port_timing.py --views $(VIEWS) --sdc $(FUNC_SDC) --out $@
+
+pin-map: $(VIEWS)/he_acq_pins.rst
+	@cat $<
+
+port-timing: $(VIEWS)/he_acq_port_timing.rst
+	@cat $<
+
+# The committed copies are compared with fresh ones by the sign-off's rebuilt check.
+views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
 
 # PICTURE
 $(FLOW)/8_final.png: $(FLOW)/8_final.gds flow/layout_picture.py

@@ -19,9 +19,50 @@ puts -nonewline $handle $text
 close $handle
 read_sdc $views/he_acq_views_$corner.sdc
 
-# VIEWS
+# TIMING MODEL
 write_timing_model -library_name he_acq_$corner -cell_name he_acq $views/he_acq_$corner.lib
+
+# CLOCK ARRIVAL
+# The port budgets count from the mean arrival at the registers, which the timing model does not carry.
+set handle [open $views/he_acq_$corner.arrival w]
+foreach clock {clk aclk} {
+    puts $handle [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+}
+close $handle
+
+# ABSTRACT
+# The top may route M1 to M7 nowhere over the block and M8 nowhere on the block's own straps; M9 is left to
+# the top's grid, which lands on the supply pins. The tool's own obstructions (every layer over the core,
+# M8 and M9 included) are replaced by these.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/he_acq.lef
+    write_abstract_lef -bloat_occupied_layers $views/he_acq_raw.lef
+    set handle [open $views/he_acq_raw.lef]
+    set text [read $handle]
+    close $handle
+
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set outline [format "%.3f %.3f %.3f %.3f" 0 0 [expr {[$die xMax] / 1e3}] [expr {[$die yMax] / 1e3}]]
+    set obstructions "  OBS\n"
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        append obstructions "    LAYER $layer ;\n      RECT $outline ;\n"
+    }
+    append obstructions "    LAYER M8 ;\n"
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+                append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" [expr {[$box xMin] / 1e3}] \
+                    [expr {[$box yMin] / 1e3}] [expr {[$box xMax] / 1e3}] [expr {[$box yMax] / 1e3}]]
+            }
+        }
+    }
+    append obstructions "  END\n"
+    set count [regsub {  OBS\n.*?\n  END\n} $text $obstructions text]
+    if {$count != 1} { error "views: no obstruction section in the abstract" }
+    set handle [open $views/he_acq.lef w]
+    puts -nonewline $handle $text
+    close $handle
+    file delete $views/he_acq_raw.lef
 }
 puts "views: $corner written"

@@ -30,27 +30,120 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# TREE
-# Insertion-delay balancing put a chain of fifteen delay buffers ahead of the aclk gate, so it is off.
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sink_clustering_enable -no_insertion_delay
-repair_clock_nets
+# Nearest legal site to a point for a cell, clear of the macros and their halo
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
 
-# The tree builder hangs the aclk gate on a leaf, and its branch then has two gates in series (aclk, then
-# each register's write enable) and runs a whole level behind the core registers. The gate is clocked from
-# the root net for now, to measure that branch.
+proc free_site {master x y} {
+    global block macro_halo dbu macro_boxes
+    set width [$master getWidth]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set best {}
+    set best_distance 1e12
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set along [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set along [expr {[$box xMin] + (($along - [$box xMin]) / $site_width) * $site_width}]
+        set distance [expr {abs($along - $x) + abs([$box yMin] - $y)}]
+        if {$distance >= $best_distance} continue
+        set clear 1
+        foreach macro $macro_boxes {
+            if {$along + $width > [$macro xMin] - $halo && $along < [$macro xMax] + $halo &&
+                [$box yMax] > [$macro yMin] - $halo && [$box yMin] < [$macro yMax] + $halo} { set clear 0; break }
+        }
+        if {$clear} { set best [list $along [$box yMin]]; set best_distance $distance }
+    }
+    return $best
+}
+
+# GATE CLONES
+# A gate that clocks a large spread of registers drives a deep subtree of its own from one place, so its
+# registers come late against the free ones. Each such gate is cloned once per cluster of its registers,
+# found by halving the cluster along its longer side, and each clone stands at its cluster's centre. The
+# clones share the gate's clock, enable and test enable, so each is the same gate for its registers.
+set clone_limit 128
+
+proc split_cluster {pins limit} {
+    if {[llength $pins] <= $limit} { return [list $pins] }
+    set points {}
+    foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_cluster [lrange $sorted $half end] $limit]]
+}
+
+proc cluster_centre {pins} {
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+set clone_count 0
+set cloned_gates 0
+foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]] || $gate eq $aclk_gate} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {[llength $sinks] <= $clone_limit} continue
+    set clusters [split_cluster $sinks $clone_limit]
+    set nets [lmap pin {CLK ENA SE} {[$gate findITerm $pin] getNet}]
+    set index 0
+    foreach cluster $clusters {
+        if {$index == 0} {
+            set clone $gate
+        } else {
+            set clone [odb::dbInst_create $block $master [$gate getName]_clone_$index]
+            set clone_net [odb::dbNet_create $block [$gated_net getName]_clone_$index]
+            $clone_net setSigType CLOCK
+            foreach pin {CLK ENA SE} net $nets { [$clone findITerm $pin] connect $net }
+            [$clone findITerm GCLK] connect $clone_net
+            foreach iterm $cluster {
+                $iterm disconnect
+                $iterm connect $clone_net
+            }
+            incr clone_count
+        }
+        lassign [cluster_centre $cluster] centre_x centre_y
+        lassign [free_site $master $centre_x $centre_y] site_x site_y
+        $clone setLocation $site_x $site_y
+        $clone setPlacementStatus PLACED
+        incr index
+    }
+    incr cloned_gates
+    puts [format "clock: %s, %d registers in %d clusters" [$gate getName] [llength $sinks] [llength $clusters]]
+}
+global_connect
+detailed_placement
+puts "clock: $clone_count gate clones for $cloned_gates gates"
+
+# TREE
+# The aclk gate is off the tree while it is built, as the SRAMs are, and is fed from the register tree after.
 set root_net [[$block findBTerm clk] getNet]
 set gate_clock [$aclk_gate findITerm CLK]
-set old_net [$gate_clock getNet]
 $gate_clock disconnect
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sink_clustering_enable
+repair_clock_nets
 $gate_clock connect $root_net
-if {[llength [$old_net getITerms]] == 1} {
-    set unused [[$old_net getFirstOutput] getInst]
-    odb::dbNet_destroy $old_net
-    foreach iterm [$unused getITerms] {
-        if {[$iterm isInputSignal]} { $iterm disconnect }
-    }
-    odb::dbInst_destroy $unused
-}
 
 # REGISTER TREE
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net of the register tree whose
@@ -79,35 +172,6 @@ proc clock_arrival_at {pin_name} {
 
 proc register_mean {clock} {
     return [expr {[lindex [dict values [lindex [::clock_arrival::measure $clock] 2]] 0] * 1e12}]
-}
-
-# Nearest legal site to a point for a cell, clear of the macros and their halo
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
-}
-
-proc free_site {master x y} {
-    global block macro_halo dbu macro_boxes
-    set width [$master getWidth]
-    set halo [expr {round($macro_halo * $dbu)}]
-    set best {}
-    set best_distance 1e12
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set site_width [[$row getSite] getWidth]
-        set along [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
-        set along [expr {[$box xMin] + (($along - [$box xMin]) / $site_width) * $site_width}]
-        set distance [expr {abs($along - $x) + abs([$box yMin] - $y)}]
-        if {$distance >= $best_distance} continue
-        set clear 1
-        foreach macro $macro_boxes {
-            if {$along + $width > [$macro xMin] - $halo && $along < [$macro xMax] + $halo &&
-                [$box yMax] > [$macro yMin] - $halo && [$box yMin] < [$macro yMax] + $halo} { set clear 0; break }
-        }
-        if {$clear} { set best [list $along [$box yMin]]; set best_distance $distance }
-    }
-    return $best
 }
 
 # Gives a clock pin a buffer of its own beside it, fed from the register tree net that brings the
@@ -141,10 +205,8 @@ proc feed_from_tree {pin target name} {
     puts [format "clock: %s from %s, estimate off by %.0f ps" [[$pin getInst] getName] [$best getName] $best_error]
 }
 
-# FREE BRANCHES
-# The tree builder hangs each clock gate on a leaf and builds the gate's own subtree below it, so gated
-# registers come 100 to 170 ps after the free ones at SS. Each leaf's free registers get delay buffers
-# ahead of them, one a round, until they meet the gated registers' mean.
+# FREE AND GATED REGISTERS
+# Registers on the root tree's leaves against those behind a gate, as the tree builder left them.
 proc free_registers {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -156,7 +218,6 @@ proc free_registers {net} {
     return $pins
 }
 
-# Register clock arrivals in ps at SS, by pin name as OpenSTA writes it
 proc register_arrivals {} {
     set arrivals [dict create]
     dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
@@ -169,6 +230,23 @@ proc pin_name {iterm} {
     return [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
 }
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set free_names {}
+foreach net [register_tree $root_net] {
+    foreach iterm [free_registers $net] { dict set free_names [pin_name $iterm] 1 }
+}
+set free_times {}
+set gated_times {}
+dict for {pin arrival} [register_arrivals] {
+    if {[dict exists $free_names $pin]} { lappend free_times $arrival } else { lappend gated_times $arrival }
+}
+foreach kind {free gated} {
+    set times [set ${kind}_times]
+    puts [format "clock: %d %s registers, %.0f to %.0f ps, mean %.0f ps at SS" [llength $times] $kind \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
 proc group_mean {group arrivals} {
     set times {}
     foreach iterm $group {
@@ -177,70 +255,66 @@ proc group_mean {group arrivals} {
     return [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : -1}]
 }
 
-proc pad_group {group name} {
-    global block pad_master
-    set net [[lindex $group 0] getNet]
-    set x 0
-    set y 0
-    foreach iterm $group {
-        lassign [[$iterm getInst] getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
+# Moves a clock input to the tree net whose driver, with the wire to the input at 1 ps/um, comes nearest
+# the wanted arrival. Only drivers within 40 um are taken for a gate, so no net gains a long wire.
+proc retap {iterm wanted {radius 40}} {
+    global dbu tree_nets
+    lassign [[$iterm getInst] getLocation] x y
+    set best [$iterm getNet]
+    set best_error 1e12
+    foreach net $tree_nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$distance > $radius} continue
+        set arrival [clock_arrival_at [[$driver getInst] getName]/Y]
+        if {$arrival < 0} continue
+        set error [expr {abs($arrival + $distance - $wanted)}]
+        if {$error < $best_error} { set best $net; set best_error $error }
     }
-    lassign [free_site $pad_master [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]] site_x site_y
-    set buffer [odb::dbInst_create $block $pad_master $name]
-    set pad_net [odb::dbNet_create $block $name]
-    $pad_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $pad_net
-    foreach iterm $group {
+    if {$best ne [$iterm getNet]} {
         $iterm disconnect
-        $iterm connect $pad_net
+        $iterm connect $best
     }
-    $buffer setLocation $site_x $site_y
-    $buffer setPlacementStatus PLACED
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set free_groups {}
-set free_names {}
-foreach net [register_tree $root_net] {
-    set group [free_registers $net]
-    if {![llength $group]} continue
-    lappend free_groups $group
-    foreach iterm $group { dict set free_names [pin_name $iterm] 1 }
+# GATE TAPS
+# The tree builder's estimate of a gate's own subtree is off by up to 60 ps for a few gates. A gate whose
+# registers' mean lies more than 25 ps from the clock's register mean is moved to a nearby tree net that
+# makes up the difference, in up to two rounds against the mean before the first.
+set tree_nets [register_tree $root_net]
+set tree_names [dict create]
+foreach net $tree_nets { dict set tree_names [$net getName] 1 }
+set gate_groups {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $aclk_gate} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || ![dict exists $tree_names [$clock_net getName]]} continue
+    set registers {}
+    foreach net [register_tree [[$inst findITerm GCLK] getNet]] {
+        set registers [concat $registers [free_registers $net]]
+    }
+    if {[llength $registers]} { lappend gate_groups [list $inst $registers] }
 }
-set gated_total 0.0
-set gated_count 0
-dict for {pin arrival} [register_arrivals] {
-    if {[dict exists $free_names $pin]} continue
-    set gated_total [expr {$gated_total + $arrival}]
-    incr gated_count
-}
-set gated_mean [expr {$gated_total / $gated_count}]
-puts [format "clock: %d free registers on %d leaves, gated registers' mean %.0f ps at SS" [dict size $free_names] \
-    [llength $free_groups] $gated_mean]
-
-set pad_count 0
-for {set round 0} {$round < 8} {incr round} {
-    set added 0
+set moved_total 0
+set target [register_mean clk]
+for {set round 0} {$round < 2} {incr round} {
     set arrivals [register_arrivals]
-    set means [lmap group $free_groups { group_mean $group $arrivals }]
-    foreach group $free_groups mean $means {
-        if {$mean < 0 || $gated_mean - $mean < 15} continue
-        pad_group $group clock_pad_$pad_count
-        incr pad_count
-        incr added
+    set moved 0
+    foreach entry $gate_groups {
+        lassign $entry gate registers
+        set mean [group_mean $registers $arrivals]
+        if {$mean < 0 || abs($mean - $target) <= 25} continue
+        set gate_name [string map {\\ ""} [$gate getName]]
+        retap [$gate findITerm CLK] [expr {[clock_arrival_at $gate_name/CLK] + $target - $mean}]
+        incr moved
     }
     estimate_parasitics -placement
-    if {!$added} break
+    incr moved_total $moved
+    if {!$moved} break
 }
-set arrivals [register_arrivals]
-set free_arrivals [lsearch -all -inline -not [lmap group $free_groups { group_mean $group $arrivals }] -1]
-puts [format "clock: %d delay buffers, free leaves now %.0f to %.0f ps at SS" $pad_count \
-    [tcl::mathfunc::min {*}$free_arrivals] [tcl::mathfunc::max {*}$free_arrivals]]
+puts "clock: $moved_total gate moves in $round rounds"
 
 set target [register_mean clk]
 set tree_nets [register_tree $root_net]
@@ -255,8 +329,17 @@ foreach entry $macro_clocks {
 }
 
 # The aclk registers lie two gates deep, so the gate's clock is moved to where its branch meets the mean.
+# The branch is measured with the gate on the loaded root net, so its buffer is moved again until the
+# aclk registers meet the mean.
 set branch [expr {[register_mean aclk] - [clock_arrival_at u_aclk_gate.u_icg/CLK]}]
 feed_from_tree $gate_clock [expr {$target - $branch}] aclk_gate
+set aclk_buffer [$block findInst clock_aclk_gate_buffer]
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set error [expr {$target - [register_mean aclk]}]
+    if {abs($error) <= 10} break
+    retap [$aclk_buffer findITerm A] [expr {[clock_arrival_at clock_aclk_gate_buffer/A] + $error}] 1e6
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
