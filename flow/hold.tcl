@@ -23,7 +23,7 @@ report_worst_slack -min
 # The margin covers the parasitics still to come and flat timing at the chip top. One call stops with
 # misses left (RSZ-0064) that a second call then mends, so it is repeated.
 for {set pass 0} {$pass < 3 && [sta::worst_slack_cmd min] < 0} {incr pass} {
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+    repair_timing -hold -hold_margin 12 -max_buffer_percent 20
 }
 lap hold_$mode
 

@@ -3,7 +3,8 @@ read_db $build_dir/2_floorplan.odb
 
 # FEED POINTS
 # One point a rail on every 50 um of a grid that stands for the chip's bump array, moved onto the nearest
-# M9 strap of that rail, and onto the strap's centre line.
+# M9 strap of that rail, and onto the strap's centre line. The array is centred on the core with its columns
+# and rows 25 um either side of the centre lines, so no cell lies more than about 25 um from a column or a row.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -21,10 +22,14 @@ foreach net_name {VDD VSS} {
     }
     if {![llength $straps]} { error "power_sources: no M9 strap on $net_name" }
     set points {}
-    set x0 [expr {[$core xMin] / double($dbu)}]
-    set y0 [expr {[$core yMin] / double($dbu)}]
-    for {set x [expr {$x0 + $pitch / 2}]} {$x < [$core xMax] / double($dbu)} {set x [expr {$x + $pitch}]} {
-        for {set y [expr {$y0 + $pitch / 2}]} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $pitch}]} {
+    set x_centre [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+    set y_centre [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+    set columns [expr {int(floor(([$core dx] / 2.0 / $dbu - $pitch / 2) / $pitch))}]
+    set rows [expr {int(floor(([$core dy] / 2.0 / $dbu - $pitch / 2) / $pitch))}]
+    for {set i [expr {-$columns - 1}]} {$i <= $columns} {incr i} {
+        set x [expr {$x_centre + ($i + 0.5) * $pitch}]
+        for {set j [expr {-$rows - 1}]} {$j <= $rows} {incr j} {
+            set y [expr {$y_centre + ($j + 0.5) * $pitch}]
             set best {}
             set best_distance 1e9
             foreach strap $straps {

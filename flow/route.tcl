@@ -16,10 +16,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 
 # REPAIR ON ROUTED WIRES
-# Setup only, at SS: hold was repaired at FF with a margin that covers the routed wires.
+# Setup only, at SS: hold was repaired at FF with a margin that covers the routed wires. Run b2 ended with
+# 20 pins up to 392 ps against the 320 ps slew limit after detailed routing, so slew keeps a margin here.
 global_route -start_incremental
 protect_slices
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5
 protect_slices 0
 global_connect

@@ -22,6 +22,12 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design -G LA
 setattr -unset init
 hierarchy -check -top $design
 
+# MEMORIES
+# Register arrays become flops before synthesis. opt_mem_widen would otherwise pack a small array
+# (rank_q of the event queue) into one wide word, and its flops would lose the element names.
+memory_collect
+memory_map
+
 # REGISTER WIRES
 # A flop is named after the wire it drives. Register wires are kept until the flops are named, so an alias
 # of a register in another block cannot lend it its name.
@@ -32,6 +38,12 @@ foreach cell [tee -q -s result.string select -list t:\$*dff*] {
     }
 }
 
+# REGISTER CELLS
+# Equal registers would be merged by opt_merge, and the proof against the RTL then finds no partner for
+# them, so every flop is kept until it is named. opt_dff still removes constant flops, and unused ones go
+# when the keep is dropped.
+setattr -set keep 1 t:\$*dff*
+
 # UNIT HIERARCHY
 # Each unit keeps its module through mapping, so its cells carry the instance name after flattening.
 foreach unit $units {
@@ -41,7 +53,25 @@ foreach unit $units {
 }
 
 # GENERIC SYNTHESIS
-synth -top $design -flatten -booth -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# The coarse steps of synth, without fsm, so state machines keep their RTL encoding. wreduce leaves the
+# flops alone, because it would merge the sign bits of a register into one flop.
+synth -top $design -run :coarse
+yosys proc
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce t:\$*dff* %n
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+memory -nomap
+opt_clean
 synth -top $design -noabc -run fine:check
 opt -purge
 
@@ -49,6 +79,7 @@ opt -purge
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
 setattr -unset keep w:*
+setattr -unset keep t:\$_*DFF*
 opt_clean -purge
 
 # FLOPS
