@@ -187,21 +187,15 @@ module ltf_est (
   logic [1:0][3:0]       read_load;
   logic [1:0][3:0][3:0]  read_select;
 
-  always_ff @(posedge clk) begin
-    for (int chain = 0; chain < 2; chain++) begin
-      for (int slot = 0; slot < 4; slot++) begin
+  for (genvar chain = 0; chain < 2; chain++) begin : g_read_control
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      always_ff @(posedge clk) begin
         engine_load_q[chain][slot] <= engine_next_load;
         engine_select_q[chain][slot] <= engine_next_select;
       end
-    end
-  end
 
-  always_comb begin
-    for (int chain = 0; chain < 2; chain++) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        read_load[chain][slot] = capture_read_load || engine_load_q[chain][slot];
-        read_select[chain][slot] = capture_read_load ? capture_read_select : engine_select_q[chain][slot];
-      end
+      assign read_load[chain][slot] = capture_read_load || engine_load_q[chain][slot];
+      assign read_select[chain][slot] = capture_read_load ? capture_read_select : engine_select_q[chain][slot];
     end
   end
 

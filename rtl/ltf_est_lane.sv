@@ -97,11 +97,16 @@ module ltf_est_lane (
   logic [127:0] read_word;
 
   always_comb begin
+    logic [127:0] bank_word;
+    logic [15:0]  select_bits;
     read_word = '0;
-    for (int slot = 0; slot < 4; slot++) begin
-      for (int source = 0; source < 4; source++) begin
-        read_word[32*slot +: 32] = read_word[32*slot +: 32]
-                                 | (rdata[source][32*slot +: 32] & {32{read_select[slot][source]}});
+    select_bits = read_select;
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_word = rdata[bank];
+      for (int slot = 0; slot < 4; slot++) begin
+        if (select_bits[4*slot + bank]) begin
+          read_word[32*slot +: 32] = read_word[32*slot +: 32] | bank_word[32*slot +: 32];
+        end
       end
     end
   end

@@ -34,7 +34,17 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} { lappend macros $inst }
 }
 set utilization [expr {100.0 * $used / (($core_right - $core_x) * ($core_top - $core_y))}]
-expect {abs($utilization - 56.0) <= 1.0} [format "utilization %.2f%%" $utilization]
+
+# The outline is fixed at RTL freeze, so the utilization of a database before routing is only stated; the
+# utilization check judges the routed design's.
+source $outline_file
+expect {abs($core_right - $core_x - $core_width) < 0.001 && abs($core_top - $core_y - $core_height) < 0.001} \
+    [format "core %.3f x %.3f um, not the fixed %.3f x %.3f um" [expr {$core_right - $core_x}] \
+    [expr {$core_top - $core_y}] $core_width $core_height]
+set die [$block getDieArea]
+expect {abs([um [$die dx]] - $core_width - 2 * $core_margin) < 0.001 &&
+    abs([um [$die dy]] - $core_height - 2 * $core_margin) < 0.001} \
+    [format "die %.3f x %.3f um, not the core with a %.2f um margin" [um [$die dx]] [um [$die dy]] $core_margin]
 
 # MACROS
 # Estimate tiers flush with the NE and SE corners, MY R0 MY R0 from west to east in name order.

@@ -257,14 +257,14 @@ proc group_mean {group arrivals} {
 
 # Moves a clock input to the tree net whose driver, with the wire to the input at 1 ps/um, comes nearest
 # the wanted arrival. Only drivers within 40 um are taken for a gate, so no net gains a long wire.
-proc retap {iterm wanted {radius 40}} {
+proc retap {iterm wanted {radius 40} {excluded {}}} {
     global dbu tree_nets
     lassign [[$iterm getInst] getLocation] x y
     set best [$iterm getNet]
     set best_error 1e12
     foreach net $tree_nets {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
+        if {$driver eq "NULL" || [dict exists $excluded [$net getName]]} continue
         lassign [[$driver getInst] getLocation] driver_x driver_y
         set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
         if {$distance > $radius} continue
@@ -279,42 +279,57 @@ proc retap {iterm wanted {radius 40}} {
     }
 }
 
-# GATE TAPS
-# The tree builder's estimate of a gate's own subtree is off by up to 60 ps for a few gates. A gate whose
-# registers' mean lies more than 25 ps from the clock's register mean is moved to a nearby tree net that
-# makes up the difference, in up to two rounds against the mean before the first.
+# GATE AND LEAF TAPS
+# The tree builder's estimate of a gate's own subtree is off by up to 60 ps for a few gates, and it leaves
+# the free registers about 20 ps ahead of the gated ones, the port registers among them. A gate or a leaf
+# buffer whose registers' mean lies more than 20 ps from the clock's register mean is moved to a nearby tree
+# net that makes up the difference, in up to two rounds against the mean before the first.
 set tree_nets [register_tree $root_net]
 set tree_names [dict create]
 foreach net $tree_nets { dict set tree_names [$net getName] 1 }
-set gate_groups {}
+set tap_groups {}
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $aclk_gate} continue
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq "NULL" || ![dict exists $tree_names [$clock_net getName]]} continue
-    set registers {}
-    foreach net [register_tree [[$inst findITerm GCLK] getNet]] {
-        set registers [concat $registers [free_registers $net]]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && $inst ne $aclk_gate} {
+        set input [$inst findITerm CLK]
+        set nets [register_tree [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL" &&
+              [dict exists $tree_names [[[$inst findITerm Y] getNet] getName]]} {
+        set input [$inst findITerm A]
+        set nets [list [[$inst findITerm Y] getNet]]
+    } else {
+        continue
     }
-    if {[llength $registers]} { lappend gate_groups [list $inst $registers] }
+    if {[$input getNet] eq "NULL" || ![dict exists $tree_names [[$input getNet] getName]]} continue
+    set registers {}
+    foreach net $nets { set registers [concat $registers [free_registers $net]] }
+    set below [dict create]
+    foreach net [register_tree [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]] {
+        dict set below [$net getName] 1
+    }
+    if {[llength $registers]} { lappend tap_groups [list $inst $input $registers $below] }
 }
 set moved_total 0
 set target [register_mean clk]
 for {set round 0} {$round < 2} {incr round} {
     set arrivals [register_arrivals]
     set moved 0
-    foreach entry $gate_groups {
-        lassign $entry gate registers
+    foreach entry $tap_groups {
+        lassign $entry inst input registers below
         set mean [group_mean $registers $arrivals]
-        if {$mean < 0 || abs($mean - $target) <= 25} continue
-        set gate_name [string map {\\ ""} [$gate getName]]
-        retap [$gate findITerm CLK] [expr {[clock_arrival_at $gate_name/CLK] + $target - $mean}]
+        if {$mean < 0 || abs($mean - $target) <= 20} continue
+        set pin_name [string map {\\ ""} [$inst getName]]/[[$input getMTerm] getName]
+        retap $input [expr {[clock_arrival_at $pin_name] + $target - $mean}] 40 $below
         incr moved
     }
     estimate_parasitics -placement
     incr moved_total $moved
     if {!$moved} break
 }
-puts "clock: $moved_total gate moves in $round rounds"
+puts "clock: $moved_total gate and leaf moves in [expr {min($round + 1, 2)}] rounds"
+set arrivals [register_arrivals]
+set times [dict values $arrivals]
+puts [format "clock: clk registers %.0f to %.0f ps at SS" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 
 set target [register_mean clk]
 set tree_nets [register_tree $root_net]
