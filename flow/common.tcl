@@ -45,11 +45,31 @@ proc protect_cells {} {
     }
 }
 
-# The slice registers are fixed in place, so setup repair must not give them a wider size.
+# The slice registers are fixed in place, so repair must not give them a wider size. They are not made
+# dont_touch, because the resizer then refuses to buffer any net that one of them loads (RSZ-3006), so each
+# keeps the cell it had before the repair.
 proc protect_slices {{value 1}} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setDoNotTouch $value }
+    global slice_masters
+    if {$value} {
+        set slice_masters [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+                dict set slice_masters [$inst getName] [$inst getMaster]
+            }
+        }
+        return
     }
+    set restored 0
+    set block [ord::get_db_block]
+    dict for {name master} $slice_masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "protect_slices: slice register $name removed" }
+        if {[$inst getMaster] ne $master} {
+            $inst swapMaster $master
+            incr restored
+        }
+    }
+    puts "slices: $restored slice registers given back their cells"
 }
 
 # CONSTRAINTS

@@ -24,10 +24,11 @@ step() {
 }
 
 # BUILD
-step build make final gds views
+step build make final gds views pictures
 
 # SIGN-OFF
-step signoff signoff run signoff/he_acq.toml -j 8 --out build/signoff/he_acq
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+step signoff signoff run signoff/he_acq.toml -j 8 ${SIGNOFF_ARGS:-} --out build/signoff/he_acq
 
 # OWN CHECKS
 step floorplan make check-floorplan ODB=$FINAL

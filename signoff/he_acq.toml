@@ -42,3 +42,20 @@ reason = "every access is answered with OKAY, as the register interface specifie
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored, as the register interface specifies"
+
+# VIEWS
+[[rebuilt]]
+committed = "views/he_acq.lef"
+built = "build/flow/views/he_acq.lef"
+
+[[rebuilt]]
+committed = "views/he_acq_SS.lib"
+built = "build/flow/views/he_acq_SS.lib"
+
+[[rebuilt]]
+committed = "views/he_acq_FF.lib"
+built = "build/flow/views/he_acq_FF.lib"
+
+[[rebuilt]]
+committed = "views/he_acq.sdc"
+built = "build/flow/views/he_acq.sdc"

@@ -256,12 +256,14 @@ proc group_mean {group arrivals} {
 }
 
 # Moves a clock input to the tree net whose driver, with the wire to the input at 1 ps/um, comes nearest
-# the wanted arrival. Only drivers within 40 um are taken for a gate, so no net gains a long wire.
+# the wanted arrival, where that comes at least 5 ps nearer than the net it is on. Only drivers within 40 um
+# are taken for a gate, so no net gains a long wire.
 proc retap {iterm wanted {radius 40} {excluded {}}} {
     global dbu tree_nets
     lassign [[$iterm getInst] getLocation] x y
     set best [$iterm getNet]
     set best_error 1e12
+    set current_error 1e12
     foreach net $tree_nets {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [dict exists $excluded [$net getName]]} continue
@@ -271,9 +273,10 @@ proc retap {iterm wanted {radius 40} {excluded {}}} {
         set arrival [clock_arrival_at [[$driver getInst] getName]/Y]
         if {$arrival < 0} continue
         set error [expr {abs($arrival + $distance - $wanted)}]
+        if {$net eq [$iterm getNet]} { set current_error $error }
         if {$error < $best_error} { set best $net; set best_error $error }
     }
-    if {$best ne [$iterm getNet]} {
+    if {$best ne [$iterm getNet] && $best_error < $current_error - 5} {
         $iterm disconnect
         $iterm connect $best
     }
