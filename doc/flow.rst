@@ -8,16 +8,16 @@ before it from ``build/flow/`` and writes its own, so a stage can be run again a
 stage          script                           result
 =============  ===============================  ==================================================================
 synthesis      ``flow/synth.tcl``               ``1_synth.v``, ``1_synth.odb``, cells by unit
-outline        ``flow/outline.tcl``             ``flow/he_acq/outline.tcl`` (generated, committed)
 floorplan      ``flow/he_acq/floorplan.tcl``    macros, pins, taps, power grid: ``2_floorplan.odb``
 slices         ``flow/he_acq/slice.tcl``        fixed slice registers: ``3_1_slice.odb``
 placement      ``flow/place.tcl``               ``3_2_global.odb``
 repair         ``flow/repair.tcl``              repair at SS and detailed placement: ``3_place.odb``
 scan           ``flow/scan.tcl``                12 chains by location and gate depth: ``4_scan.odb``
-clock tree     ``flow/cts.tcl``                 tree, delay buffers, leaf order, setup repair: ``5_1_setup.odb``
+clock tree     ``flow/cts.tcl``                 gate clones, tree, moves, leaf order, setup repair: ``5_1_setup.odb``
 hold           ``flow/hold.tcl``                hold repair at SS and FF, ``func`` then ``shift``: ``5_cts.odb``
 global route   ``flow/route.tcl``               routing guides and repair: ``6_groute.odb``
 detail route   ``flow/detail_route.tcl``        ``7_route.odb``, router violations
+ECO            ``flow/eco.tcl``                 SLVT twins on failing paths and slew drivers: ``7_eco.odb``
 final          ``flow/final.tcl``               fill, ``8_final.odb``, DEF, netlist, SDC, SPEF
 GDS            ``flow/backend.mk``              ``8_final.gds`` by KLayout from the DEF
 views          ``flow/views.tcl``               LEF, Liberty at SS and FF (one session each), netlist, SPEF, SDC
@@ -26,19 +26,11 @@ views          ``flow/views.tcl``               LEF, Liberty at SS and FF (one s
 Outline
 -------
 
-The core is sized from the synthesized netlist at 20 lanes:
-
-- standard cells 12,746 um2 and an estimate of 251 um2 of taps,
-- ten macros, 11,958 um2 by their Liberty areas,
-- so (12,746 + 251 + 11,958) / 0.56 = 44,563 um2 of core.
-
-With a height of 1.5 times the width, the core is 172.368 x 258.660 um after rounding to the site and row grid.
-The two estimate tiers of 84 um each leave a middle band of about 90 um for the estimator and the east pins.
-
-Placement grows the standard-cell area by repair buffers, and the clock tree and hold buffers add more. The
-utilization was 56.26% after placement and 58.41% after routing (run b2), with 13,970 um2 of standard cells and
-112 um2 of taps. For 56% at an aspect of 1.5 those routed areas need 46,500 um2 of core, 176.07 x 264.11 um, so
-the outline grows by that much when the RTL is frozen.
+The outline is fixed since the RTL freeze. Run b2 routed 13,970 um2 of standard cells, 112 um2 of taps and
+11,958 um2 of macros, 26,040 um2 in all; at 56% and a height of 1.5 times the width that gives a core of
+176.094 x 264.330 um (3,261 sites by 979 rows) and a die of 178.254 x 266.490 um with the margin of 1.08 um.
+The two estimate tiers of 84 um each leave a middle band of about 96 um for the estimator and the east pins.
+Placed utilization was 54.10% in run c1; the utilization check judges the routed design.
 
 Settings by stage
 -----------------
@@ -56,13 +48,17 @@ Settings by stage
 - Scan: flops are cut into 12 chains of equal length, taken in order of the number of clock gates ahead of
   them and then west to east, each chain in a snake that starts and ends at the north edge. After the tree
   each chain is reordered leaf by leaf. The slice registers stay where the slice script put them.
-- Clock tree: one BUFx12 tree from the north pin without insertion-delay balancing. The ``aclk`` gate stands
-  under the pin and is fed from the tree net whose arrival suits its branch, and each SRAM gets its own buffer
-  on the register tree, 50 ps ahead of the register mean. The free registers' leaves get BUFx4 delay buffers
-  until they meet the mean of the registers behind clock gates. The SDC is then read again with
-  ``::clock_tree_built`` set, so the port budgets count from the built tree.
-- Hold: both corners loaded, a margin of 10 ps, ``func`` first and then ``shift``. Setup repair leaves the fixed
+- Clock tree: each clock gate of more than 128 registers is cloned once per cluster of its registers, and one
+  BUFx12 tree is built from the north pin with the gates balanced by their subtrees' delay. The SRAMs and the
+  ``aclk`` gate are off the tree while it is built. A gate or leaf more than 20 ps from the registers' mean
+  moves to a nearby tree net, and so do the leaves at the end of failing input paths, within the port skew
+  window. The ``aclk`` gate stands under the pin and is fed from the tree net whose arrival suits its branch,
+  and each SRAM gets its own buffer on the register tree, 50 ps ahead of the register mean. The SDC is read
+  again with ``::clock_tree_built`` set, so the port budgets count from the built tree.
+- Hold: both corners loaded, a margin of 12 ps, ``func`` first and then ``shift``. Setup repair leaves the fixed
   slice registers at their size.
 - Routing: signals on M2 to M7, a layer adjustment of 0.25 and 0.4 on M2, setup repair on global-route
-  parasitics, then detailed routing on 8 threads.
+  parasitics with a slew margin of 20 ps, then detailed routing on 8 threads.
+- ECO: on the extracted routed design at SS, cells on failing setup paths and drivers over the slew limit take
+  their SLVT twins, which have the same footprint, so no wire changes.
 - Final: LVT and SLVT fillers, the DEF and netlist written before extraction, SPEF from the kit's RC rules.

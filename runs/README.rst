@@ -18,6 +18,8 @@ b1     global route (after tree)   32     -52.8       -2,014       +3.5    not r
 b2a    global route (after tree)   20     -115.9      -5,952       n/a     0           n/a    not read      ``backend_20.rst``
 b2     global route (after tree)   20     -0.8        -2.0         +3.4    0           n/a    95,109        ``backend_20.rst``
 b2     final (extracted)           20     -27.1       -261.8       -2.7    0           0      95,109        ``backend_20.rst``
+c1     tree and setup repair       20     -6.1        -6.1         +5.1    n/a         n/a    94,799        ``closure_c1.rst``
+c1     global route (after tree)   20     -28.9       -46.4        n/a     0           n/a    not read      ``closure_c1.rst``
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
 
 Area is in the run records. The choice of ``LANES`` is recorded in ``synth_lanes.rst``.

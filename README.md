@@ -4,7 +4,8 @@
 packets in two receive chains sampled at 160 Msps, measures the coarse CFO and the symbol timing, decides the
 packet format from the FFT's tones of L-SIG and the two symbols after it, and turns the HE-LTF tones into
 smoothed 2x2 channel estimates that the equalizer reads. It is one flat block on ASAP7 with ten SRAM macros,
-aimed at 1.12 GHz (893 ps) at the SS corner with 5% OCV, and routed but not yet closed there.
+aimed at 1.12 GHz (893 ps) at the SS corner with 5% OCV. It was routed once (run b2) and is not signed off;
+the closing pass in the fixed outline (run c1) has reached global routing.
 
 ![Routed he_acq](doc/layout_routed.png)
 
@@ -14,8 +15,11 @@ design with the units in colour is in `doc/layout.png`.
 
 ## Targets and results
 
-Figures are from run b2 on commit `4fcc75f` (flow) and the sign-off run on it (`make signoff`); the runs are
-listed in `runs/README.rst`, and run b2 is recorded in `runs/backend_20.rst`.
+Figures are from run b2 on commit `4fcc75f` (flow) and the sign-off run on it (`make signoff`), in the outline
+before it was fixed; the runs are listed in `runs/README.rst`, and run b2 is recorded in `runs/backend_20.rst`.
+Run c1 (commit `46daafd`, recorded in `runs/closure_c1.rst`) has no sign-off figures yet: after the tree its
+setup at SS was -6.1 ps with estimated wires and -28.9 ps (TNS -46.4 ps, six endpoints) at global route, with
+no overflow.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -26,7 +30,7 @@ listed in `runs/README.rst`, and run b2 is recorded in `runs/backend_20.rst`.
 | smoothed estimates | <= 9,000 cycles | 4,165 in `workload` | bench |
 | coverage | 90% of lines and branches | 99.4% and 99.0% | sign-off |
 | mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | sign-off |
-| utilization | 56% | 58.41% routed (56.26% placed) | own check |
+| utilization | 56% | 58.41% routed in the old outline; the fixed outline reads 54.10% placed in run c1 | own check |
 | core aspect | 1.5 | 1.501 (172.368 x 258.660 um) | own check |
 | slice placement | every scripted register within one site | 4,956 of 4,956 on the final database | own check |
 | SLVT share | <= 25% of cells | 2.56% (2,436 of 95,109 cells) | own check |
@@ -43,41 +47,37 @@ listed in `runs/README.rst`, and run b2 is recorded in `runs/backend_20.rst`.
 
 ## Status
 
-Closed: the specification, the reference model and its tests, the RTL at full size, the testbench (12 runs,
-bit-exact against the model), coverage and mutants, and the whole back end in make: synthesis, floorplan,
-power grid, slice placement, placement, scan, clock tree, hold repair in both modes, routing with no router
-violation, fill, the final database, the GDS and the views (LEF, Liberty at SS and FF, netlist, SPEF, SDC).
-`make signoff` ran the sign-off command in full on the routed design (2,326 s). It passed the function checks
-(bench, coverage, mutants, gate-level runs from random starts), size, equivalence with the synthesized
-netlist, structure, crossings, placement, macros, grid, routing, antenna, power, LVS, corners, parasitics and
-the constraint checks.
+Closed: the specification, the reference model and its tests, the RTL at full size, the testbench (15 runs,
+bit-exact against the model), coverage and mutants, and the back end in make from synthesis to the views.
+Run b2 was routed with no router violation and went through the whole sign-off run; it passed the function
+checks, size, equivalence with the synthesized netlist, structure, crossings, placement, macros, grid,
+routing, antenna, power, LVS, corners, parasitics and the constraint checks.
 
-The design is not signed off. That run ended SIGNOFF FAIL, because the pending list still named checks that
-now pass. The list was renewed from it, and a second run of every check but the bench group on commit `e1809f7`
-then found nothing failed off the list (its goals check had no bench figures to read, since the bench did not
-run). These misses stand in `signoff/pending`, each with its figure:
-- Setup in `func` at SS: -27.1 ps on 42 endpoints of the estimator's read path. Hold at FF: -2.7 ps on 2 scan
-  paths in `func` and 3 in `shift`.
-- Slew: 20 pins over the 320 ps limit at SS. Clocks: port skew 45.5 ps against 44.65 ps on 2 port registers,
-  and 77 ps of clock slew against 60 ps at TT on 7 SRAM capture registers.
-- Static IR drop: 3.51% on VDD and 4.47% on VSS against 3%, at the west edge.
-- DRC: 171 markers of M6.W.2 and 11 of V7.M7.EN.1 in the grid's stacked vias.
-- Proof of the final netlist against the RTL: 214 registers of the RTL find no partner in the netlist (the
-  capture and engine state registers among them, which synthesis re-encodes), and 2,232 registers whose next
-  state depends on them are reported as differing. Equivalence with the synthesized netlist and every
-  gate-level run pass; the next pass synthesizes without state re-encoding to settle it.
-- The run record `runs/signoff.csv` is not written yet.
+The design is not signed off. Run b2's misses stand in `signoff/pending` with their figures, and this pass
+changed each at its cause; none of the changes has been through a sign-off run yet:
+- RTL proof (214 registers without a partner): synthesis now keeps state encodings and every register, and
+  the proof of the synthesized netlist against the RTL passes.
+- DRC (M6.W.2 and V7.M7.EN.1 in the grid's stacks): the stacks are held to eight cuts and the M6 straps sit
+  between the M8 straps; the deck's M5 to M9 rules found no marker on a whole floorplan of the fixed outline.
+- IR drop (3.51% VDD, 4.47% VSS): the VSS stacks that run b2 lost under M6 straps are back, the macro grid is
+  denser and the feed array is centred. The sign-off IR script on run b2's placement read 2.38% and 2.63% for
+  the cells, but 3.29% at the tone SRAM's VDD pin, still over the 3% limit.
+- Setup (-27.1 ps) and the worst `aclk` path: the estimator's read selects are pre-decoded and the AXI4-Lite
+  read address and writes are registered. The clock tree clones its large gates instead of padding free
+  leaves. Run c1 has six endpoints failing at global route, worst -28.9 ps.
+- Hold at FF (-2.7 ps), slew (20 pins), clock slew and port skew: margins of 12 ps (hold) and 20 ps (slew)
+  before routing, and an ECO stage that swaps failing cells to their SLVT twins on the routed design (on run
+  b2 it took setup from -21.8 to +4.9 ps and the slew misses from 20 to 6).
+- `runs/signoff.csv` is written by the first whole run that stands only on listed misses
+  (`SIGNOFF_ARGS=--record make signoff`), and `views/` by `make views-commit` from the closing run.
 
 Also open:
-- The own clock check reads 122.3 ps of skew on `clk` at SS with the extracted SPEF, over the budget of
-  100 ps, and the routed utilization is 58.41%, over the 56% target; 56% at an aspect of 1.5 needs a core of
-  176.07 x 264.11 um for the routed areas.
-- The AXI4-Lite read address is decoded before the read data register, so that input is not registered at the
-  block edge as the plan asks.
-- The planned size of about 50,000 placed cells is not reachable with the function as specified; the design
-  places 90,519 cells at the lowest lane count, and 95,109 after the tree and repairs.
-- The final stage renames the nets of the tree's delay buffers, whose names the clock script gives to both the
-  buffer and its net; the clock script itself still does so.
+- Functional hold buffers did not fall with the new tree (4,075 in run c1, 3,949 in run b2).
+- The Liberty views have no timing arcs for the AXI4-Lite ports, because `aclk` is generated inside the
+  block; the integration notes ask the chip top to time that interface flat.
+- The planned size of about 50,000 placed cells is not reachable with the function as specified; run c1
+  places 94,799 cells after the tree at the lowest lane count.
+- The integration notes still give run b2's figures.
 
 ## Layout of the repository
 
@@ -106,7 +106,7 @@ The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PA
 
 It runs the model tests, `signoff run signoff/he_acq.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement, `signoff run --early` on the placed database (constraints, exceptions, unconstrained
-endpoints, taps), the floorplan check (utilization, aspect, macro places and orientation, channel keep-outs, pin
+endpoints, taps), the floorplan check (the fixed outline, aspect, macro places and orientation, channel keep-outs, pin
 sides and layers, supply layers, every supply pin on VDD or VSS, scan chains), the slice check, the four-state
 reset simulation of the RTL, the SLVT share of the placement, and the self-test that plants a fault for each own
 check. CI calls it from `.ci/run`. From a clean clone of commit `e1809f7` it took 925 s; the flow through
