@@ -47,7 +47,7 @@ no overflow.
 
 ## Status
 
-Closed: the specification, the reference model and its tests, the RTL at full size, the testbench (15 runs,
+Closed: the specification, the reference model and its tests, the RTL at full size, the testbench (every run
 bit-exact against the model), coverage and mutants, and the back end in make from synthesis to the views.
 Run b2 was routed with no router violation and went through the whole sign-off run; it passed the function
 checks, size, equivalence with the synthesized netlist, structure, crossings, placement, macros, grid,
