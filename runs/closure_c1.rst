@@ -51,8 +51,16 @@ SLVT share                          2.56% (final)                3.03%
 ==================================  ===========================  ===========================
 
 The clock figures of the two runs are not measured alike: run b2's come from the clock stage's own estimate
-after padding, run c1's from the same estimate after the moves. The sign-off skew of the routed design is
-still to be read.
+after padding, run c1's from the same estimate after the moves. The own clock check on the global-route
+database of run c1, with parasitics estimated from placement, read::
+
+    clk  SS, 13403 registers, arrival min 347.0 mean 391.1 max 444.5 ps, skew 97.4 ps, insertion 444.5 ps
+    aclk SS, 932 registers, arrival min 357.0 mean 362.3 max 373.1 ps, skew 16.1 ps, insertion 373.1 ps
+    clk  FF, 13403 registers, arrival min 207.4 mean 238.1 max 275.1 ps, skew 67.8 ps, insertion 275.1 ps
+
+Run b2's final database read 122.3 ps of skew and 462.1 ps of insertion on ``clk`` at SS, with the extracted
+SPEF, so the two are not alike either; the routed figure of run c1 is still to be read, and 97.4 ps leaves
+little of the 100 ps budget for the extracted wires.
 
 Six endpoints fail at global route, all on single paths::
 
