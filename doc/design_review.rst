@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice against the requirements before any RTL was written. Each row is a failing case
 worked through the plan, the fix that the specification now carries, and the test or run that covers it. Rows
 R1 to R8 come from the first review, rows S1 to S6 from the second, rows T1 to T3 were found while writing
-the specification, and rows U1 and U2 came from the checks of the first routed run.
+the specification, and rows U1 and U2 came from the checks of the first routed run. Rows V1 to V9 are the
+misses of the first routed run's sign-off, by class; none is closed yet, and the last column names the run
+that carries its fix and what is still to be read.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +156,58 @@ the specification, and rows U1 and U2 came from the checks of the first routed r
      - The interface leaves outputs undefined for the first 3 cycles of a reset, so a consumer must not take
        events there; the bench holds ``evt_tready`` low in those cycles at power-on.
      - Gate-level runs of every bench test from three random starts and from all ones (sign-off gatesim).
+   * - V1
+     - Two clock gates each drove a deep subtree from one place (tap gates 2,048 registers, step gate 1,674),
+       so gated registers came 100 to 170 ps after the free ones; padding the free leaves put insertion at
+       462 ps and skew at 122.3 ps on ``clk``.
+     - high
+     - Gates of more than 128 registers are cloned per cluster of their registers, the tree builder balances
+       the gates by subtree delay, and the pad buffers are gone.
+     - Run c1: 97.4 ps skew and 444.5 ps insertion at SS with estimated wires; the routed figure is open.
+   * - V2
+     - Setup at SS: the estimator's one-hot read select drove 256 muxes from one decode (-27.1 ps), and the
+       AXI4-Lite read address reached the read data register through the decode.
+     - high
+     - Read load and select pre-decoded into a register per chain and tone slot; read address and writes
+       registered at the block edge; SLVT swap on the routed design for what remains.
+     - Run c1: -28.9 ps on six endpoints at global route; open until the ECO stage and sign-off.
+   * - V3
+     - Hold at FF: -2.7 ps on scan paths into the estimate pairs' word registers.
+     - medium
+     - Hold margin 12 ps in both modes.
+     - Run c1: +5.1 ps in ``func`` and +9.3 ps in ``shift`` with estimated wires; sign-off open.
+   * - V4
+     - Slew: 20 pins over 320 ps at SS, on nets sized before detailed routing.
+     - medium
+     - Slew margin 20 ps in the repair at global route; SLVT drivers in the ECO stage.
+     - ECO stage on run b2's routed design: 20 to 6 misses; run c1 open.
+   * - V5
+     - Static IR drop: VSS lost 46 of its M5-to-M8 stacks under M6 straps of the other rail, and the feed array
+       left the west edge 26 um from a point.
+     - high
+     - M6 straps between the M8 straps, denser macro grid, feed array centred on the core.
+     - Sign-off IR script on run b2's placement: 2.38% VDD and 2.63% VSS for the cells, 3.29% at the tone
+       SRAM's VDD pin (still over 3%); run c1 open.
+   * - V6
+     - DRC: every M5-to-M8 stack left an M6 landing 1.536 um tall (M6.W.2) and a V7 array one cut longer than
+       its V6 (V7.M7.EN.1).
+     - high
+     - Stacks held to eight cuts.
+     - The deck's M5 to M9 rules on a whole floorplan of the fixed outline: no marker; routed GDS open.
+   * - V7
+     - The proof of the final netlist against the RTL found 214 registers without a partner: state machines
+       re-encoded, equal registers and sign bits merged, a small array packed into one word.
+     - high
+     - Synthesis without the fsm pass, flops kept until named and out of wreduce, arrays mapped first.
+     - rtl check on the synthesized netlist: pass; on the final netlist open.
+   * - V8
+     - The run record ``runs/signoff.csv`` was not written.
+     - low
+     - ``SIGNOFF_ARGS=--record make signoff`` on the first run that stands only on listed misses.
+     - Open.
+   * - V9
+     - The flow lifts the case on ``scan_en`` in its shift timing, which could leave gated registers untimed.
+     - medium
+     - None needed: run b2's sign-off timed every scan input in ``shift``.
+     - Run b2's shift report: 14,070 SI endpoints timed in both modes and all 14,070 flops as ``clk`` sinks in
+       ``shift`` (29,674 timed endpoints, 29,662 in ``func``).

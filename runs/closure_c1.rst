@@ -94,3 +94,14 @@ on the routed design. The IR and DRC changes of the grid were checked only on ru
 floorplan of the fixed outline: the deck's rules in M5 to M9 found no marker on the whole die (918 before),
 and the sign-off IR script on run b2's placement read 2.38% on VDD and 2.63% on VSS for the cells, with
 3.29% at the tone SRAM's VDD pin.
+
+Congestion at global route
+--------------------------
+
+.. image:: ../doc/layout_congestion.png
+
+``doc/layout_congestion.png`` is drawn by ``make pictures`` from run c1's global-route database: each GCell
+coloured by the worse of its horizontal and vertical share of tracks used or blocked (power grid and layer
+adjustments included, so it reads higher than the router's own usage of 22.77%). The correlator field on the
+west side is mostly at 60 to 90%, with 1.0% of its area at 90% or more; the estimator's band between the
+macro tiers is the busiest, with 1.7%.
