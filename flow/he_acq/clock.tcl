@@ -94,6 +94,72 @@ proc cluster_centre {pins} {
     return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
 }
 
+# FAR SINKS
+# Sinks more than a radius from their net's driver are grouped by halving until each group spans less than
+# that radius, and each group gets a buffer at its centre, fed from the driver's own input where the driver
+# is a buffer (a sibling of it) and from the net itself otherwise.
+proc split_by_span {pins span} {
+    if {[llength $pins] < 2} { return [list $pins] }
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span} { return [list $pins] }
+    set half [expr {[llength $pins] / 2}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set points {}
+    foreach iterm $pins x $xs y $ys { lappend points [list $x $y $iterm] }
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+    return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [split_by_span [lrange $sorted $half end] $span]]
+}
+
+proc split_far_sinks {net radius master_name prefix {skip_pattern {^(BUF|ICG)}}} {
+    global block dbu
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set limit [expr {round($radius * $dbu)}]
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [regexp $skip_pattern [$master getName]]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} { lappend far $iterm }
+    }
+    if {![llength $far]} { return 0 }
+    set master [[ord::get_db] findMaster $master_name]
+    set feed $net
+    if {[string match BUF* [[$driver_inst getMaster] getName]]} { set feed [[$driver_inst findITerm A] getNet] }
+    set count 0
+    foreach group [split_by_span $far $limit] {
+        set name ${prefix}_[incr ::far_sink_buffers]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
+        set group_net [odb::dbNet_create $block $name]
+        $group_net setSigType [$net getSigType]
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $group_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        lassign [cluster_centre $group] centre_x centre_y
+        lassign [free_site $master $centre_x $centre_y] site_x site_y
+        $buffer setLocation $site_x $site_y
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+    return $count
+}
+set ::far_sink_buffers 0
+
 set clone_count 0
 set cloned_gates 0
 foreach gate [$block getInsts] {
@@ -132,9 +198,19 @@ foreach gate [$block getInsts] {
     incr cloned_gates
     puts [format "clock: %s, %d registers in %d clusters" [$gate getName] [llength $sinks] [llength $clusters]]
 }
+# The clones share the gate's test enable net, which was buffered for the gate's place alone: in run c2 one
+# BUFx24 drove the step gate's 16 clones over 60 um by 84 um, and two SE pins reached 322 ps against the
+# 320 ps limit once routed. Each group of clones more than 30 um from that net's driver gets a buffer of
+# its own.
+set enable_buffers 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || ![string match *_clone_1 [$gate getName]]} continue
+    set net [[$gate findITerm SE] getNet]
+    incr enable_buffers [split_far_sinks $net 30 BUFx4_ASAP7_75t_L test_enable {^BUF}]
+}
 global_connect
 detailed_placement
-puts "clock: $clone_count gate clones for $cloned_gates gates"
+puts "clock: $clone_count gate clones for $cloned_gates gates, $enable_buffers test enable buffers"
 
 # TREE
 # The aclk gate is off the tree while it is built, as the SRAMs are, and is fed from the register tree after.
@@ -143,6 +219,22 @@ set gate_clock [$aclk_gate findITerm CLK]
 $gate_clock disconnect
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sink_clustering_enable
 repair_clock_nets
+
+# LEAF SPANS
+# The tree builder's leaf clusters follow their subtree, not the registers' spread: in run c2 a leaf of
+# u_ltf_est.g_pair[3].g_half[0]'s capture clock stood in the middle band and clocked four capture registers
+# at the south tier's west edge, 45 to 75 um away, whose clock slew read 85.9 ps at TT against 60 ps.
+# Each register more than 25 um from its leaf's buffer is moved to a buffer of its own beside its group.
+set leaf_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+    lappend leaf_nets $net
+}
+set leaf_buffers 0
+foreach net $leaf_nets { incr leaf_buffers [split_far_sinks $net 25 $clock_buffer clock_leaf] }
+puts "clock: $leaf_buffers leaf buffers for registers far from their leaf"
 $gate_clock connect $root_net
 
 # REGISTER TREE
