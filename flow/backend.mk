@@ -66,6 +66,16 @@ $(FLOW)/7_eco.odb: $(FLOW)/7_route.odb $(FLOW)/7_route.spef $(FLOW)/reports/7_ec
 	        grep -E "^eco_guard|Error"; \
 	done
 
+# SLEW ON ROUTED WIRES (not in the chain)
+# Nets that the routed wires take over the slew limit get repeaters, and the touched nets are routed again.
+# On run c3 the router stopped twice with DRT-1231 (no access point on u_ltf_xcorr.index_b_q[8]_reg/SE), so
+# the final stage still starts from the ECO stage and this target stands apart: make eco-route.
+.PHONY: eco-route
+eco-route: $(FLOW)/7_fix.odb
+
+$(FLOW)/7_fix.odb: $(FLOW)/7_eco.odb $(FLOW)/7_route.spef flow/eco_route.tcl $(SHIFT_SDC)
+	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW)/logs/7_fix.log | grep -E "^eco_route|DRT-0199|^time|Error"
+
 # FINAL DATABASE
 $(FLOW)/8_final.odb $(FLOW)/8_final.def $(FLOW)/8_final.v $(FLOW)/8_final.spef &: $(FLOW)/7_eco.odb flow/final.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW)/logs/8_final.log | grep -E "^time|worst slack|tns|LVT|Design area|Error"
