@@ -6,7 +6,8 @@ worked through the plan, the fix that the specification now carries, and the tes
 R1 to R8 come from the first review, rows S1 to S6 from the second, rows T1 to T3 were found while writing
 the specification, and rows U1 and U2 came from the checks of the first routed run. Rows V1 to V9 are the
 misses of the first routed run's sign-off, by class, and the last column names the run that closed each or
-what still stands. Rows V10 and V11 are the two misses of run c2's sign-off.
+what still stands. Rows V10 and V11 are the two misses of run c2's sign-off, and rows V12 and V13 were
+found in run c3.
 
 .. list-table::
    :header-rows: 1
@@ -217,17 +218,36 @@ what still stands. Rows V10 and V11 are the two misses of run c2's sign-off.
        14,335 flops are ``clk`` sinks in ``shift`` (30,267 timed endpoints in ``shift``, 30,255 in ``func``):
        closed.
    * - V10
-     - Clock slew at TT 85.9 ps against 60 ps on 10 SRAM capture registers of two estimate macros: each leaf
-       of the capture clock runs from its buffer in the middle band to registers at the macro's west pins,
-       up to 75 um away.
+     - Clock slew at TT 85.9 ps against 60 ps on 10 SRAM capture registers of two estimate macros: the placer
+       put them at the south tier's west edge, next to their read data pins and scan neighbours, and the
+       tree builder left their leaf buffer among the leaf's other registers in the middle band, up to 75 um
+       away.
      - medium
-     - Not fixed: the tree needs a tighter sink cluster for the capture clocks or a leaf buffer beside each
-       macro's pin column, from the tree stage on. An SLVT swap of the buffer cannot take 26 ps off a wire.
-     - Run c2 sign-off ``clocks``; open, in the pending list.
+     - The tree stage gives every register more than 25 um from its leaf buffer a buffer of its own beside
+       its group (22 in run c3).
+     - Run c3 sign-off ``clocks``: worst register clock slew 28.2 ps at TT (c2: 85.9): closed.
    * - V11
-     - Slew 322.4 ps against 320 ps on two step gate clones' SE pins: one BUFx24 drives ``scan_en`` to all 16
+     - Slew 322.4 ps against 320 ps on two step gate clones' SE pins: one BUFx24 drove ``scan_en`` to all 16
        clones over 60 by 84 um.
      - low
-     - Not fixed: a ``scan_en`` buffer per cluster of clones, placed with them in the tree stage. The pin is
-       constant in both modes.
-     - Run c2 sign-off ``electrical``; open, in the pending list.
+     - The tree stage gives each group of clones more than 30 um from the test enable driver a BUFx4 of its
+       own (25 in run c3).
+     - Run c3: the clones' SE pins read at most C3SESLEW ps. The new buffers' own inputs are row V12.
+   * - V12
+     - Slew up to 350.2 ps against 320 ps on the inputs of three of those test enable buffers: the BUFx24 that
+       feeds them drives 38.7 fF of wire up to 136 um, which read about 200 ps at global route.
+     - low
+     - Tried: a repair stage on routed wires (``make eco-route``) added 23 repeaters, and its detailed route
+       stopped twice with DRT-1231 on a pin beside them. Next: the same repeaters placed in the tree stage,
+       with a wire-length limit on the test enable nets, before routing. The net is constant in both modes.
+     - Run c3 sign-off ``electrical``; open, in the pending list.
+   * - V13
+     - Clock slew at TT on the SRAM clock pins of ``u_ltf_est.g_pair[1]`` (137.2 and 89.8 ps at TT in run c3's
+       sign-off, 128.8 and 86.8 ps at TT in run c2's): the north tier stands flush with the core's top edge,
+       so the clock buffers of its pins stand west of the tier and drive up to 76 um of wire into a 25 fF pin.
+       Sign-off judges register clock pins, not macro pins; the plan sets 60 ps for every clock pin.
+     - low
+     - Tried: rows kept at the far end of the north pin channels, withdrawn when legalization failed; the
+       tier 2.16 um lower, with a strip of rows above it, read every clock pin under 34 ps at TT at global
+       route (trial t1), not yet routed.
+     - Trial t1 (``runs/trial_t1.rst``); open.

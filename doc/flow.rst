@@ -54,7 +54,10 @@ Settings by stage
   BUFx12 tree is built from the north pin with the gates balanced by their subtrees' delay. The SRAMs and the
   ``aclk`` gate are off the tree while it is built. A gate or leaf more than 20 ps from the registers' mean
   moves to a nearby tree net, and so do the leaves at the end of failing input paths, within the port skew
-  window. The ``aclk`` gate stands under the pin and is fed from the tree net whose arrival suits its branch,
+  window. Each register more than 25 um from its leaf buffer gets a BUFx12 of its own beside its group, a
+  sibling of that leaf buffer, and each group of gate clones more than 30 um from their test enable driver
+  gets a BUFx4 (run c2 missed clock slew on capture registers 45 to 75 um from their leaf, and slew on the
+  clones' SE pins). The ``aclk`` gate stands under the pin and is fed from the tree net whose arrival suits its branch,
   and each SRAM gets its own buffer on the register tree, 50 ps ahead of the register mean. The SDC is read
   again with ``::clock_tree_built`` set, so the port budgets count from the built tree.
 - Hold: both corners loaded, a margin of 12 ps, ``func`` first and then ``shift``. Setup repair leaves the fixed
@@ -71,4 +74,8 @@ Settings by stage
   guard and the reports after the ECO hold FF alone, one mode a session: with SS and FF in one session the
   tool crashed reading paths after a swap, and once that was avoided it read setup at -989 ps after the first
   swaps, because the ``aclk`` latency mixes the corners.
+- Slew on routed wires (``make eco-route``, not in the chain): ``repair_design`` on the extracted wires with
+  the case on ``scan_en`` lifted, every other cell locked, and the wires of the touched nets and of the cells
+  within 2 um of a new cell removed and routed again. On run c3 the detailed route stopped twice with
+  DRT-1231 on a pin beside a new repeater, so the final stage starts from the ECO stage.
 - Final: LVT and SLVT fillers, the DEF and netlist written before extraction, SPEF from the kit's RC rules.

@@ -3,8 +3,9 @@ Integration notes
 
 ``he_acq`` is a hard block with one instance on the chip. It is delivered as GDS, an abstract LEF, Liberty
 models at SS and FF, the final Verilog netlist with scan, its SPEF and SDC, the scan chain order and the slice
-script. These notes give what the chip top must provide and what it can rely on. The figures are from run c2 (the
-routed design of release 1.0, recorded in ``runs/closure_c2.rst``) and from its sign-off run.
+script. These notes give what the chip top must provide and what it can rely on. The figures are from run c3 (the
+routed design whose views are committed in ``views/``, recorded in ``runs/closure_c3.rst``) and from its sign-off
+run. Release 1.0 (tag ``v1.0``) carries run c2's views and these notes as they stood for run c2.
 
 Outline and macros
 ------------------
@@ -110,24 +111,25 @@ the Liberty models):
 ==============================================  ================  ================
 figure                                          SS                FF
 ==============================================  ================  ================
-``clk`` registers, earliest to latest           315.6 to 410.8    192.3 to 254.8
-``clk`` skew                                    95.2              62.5
-``aclk`` registers, earliest to latest          331.9 to 348.5    189.4 to 200.9
-``aclk`` skew                                   16.7              11.5
-Liberty clock tree path, min to max (rise)      215.0 to 395.5    137.8 to 249.9
-mean ``clk`` arrival at the port registers      343.0             216.4
-mean ``aclk`` arrival at the port registers     309.3             183.6
+``clk`` registers, earliest to latest           311.6 to 417.3    197.3 to 260.1
+``clk`` skew                                    105.7             62.8
+``aclk`` registers, earliest to latest          331.4 to 350.2    189.0 to 201.1
+``aclk`` skew                                   18.8              12.1
+Liberty clock tree path, min to max (rise)      213.9 to 402.5    136.8 to 256.0
+mean ``clk`` arrival at the port registers      343.2             216.4
+mean ``aclk`` arrival at the port registers     310.6             183.8
 ==============================================  ================  ================
 
 Times are in ps. The first four rows include a BUFx4 driving the clock pin, as the sign-off constraints
 model it. The Liberty models and the last two rows do not, because the top's own tree drives the pin.
 
-The top must balance its tree to the block's clock pin by the mean arrival at the port registers: 343.0 ps at
+The top must balance its tree to the block's clock pin by the mean arrival at the port registers: 343.2 ps at
 SS and 216.4 ps at FF from the pin to the registers. The Liberty models carry the clock tree path as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, and a top that balances by those instead
-balances to the latest register (395.5 ps at SS), 52 ps after the port registers. The sign-off reads the
-port registers within 37.6 ps of the mean, against a window of 44.65 ps. Clock power on the workload at TT
-is 8.52 mW.
+balances to the latest register (402.5 ps at SS), 59 ps after the port registers. The sign-off reads the
+port registers within 34.4 ps of the mean, against a window of 44.65 ps. Clock power on the workload at TT
+is 8.55 mW. The earliest register at SS, ``u_smp_front.pipe_q[5]_reg`` at 311.6 ps, is alone on a leaf
+buffer of its own and 19 ps ahead of the next; it puts the skew over the plan's 100 ps (see the open items).
 
 Resets and power-on
 -------------------
@@ -186,9 +188,9 @@ over the whole block.
 The block's static IR drop is judged with 24 feed points a rail on its M9 straps, on a 48 um by 50 um array
 centred on the core that stands for the chip's contacts to the block: VDD at x = 19.68, 67.68, 115.68 and
 163.68 um, VSS 3.6 um west of each, at y = 8.245 to 258.245 um every 50 um, so that no point of the core lies
-more than about 25 um from a feed column or row. With that array, on the workload at TT, the drop is 2.67% on
-VDD (18.7 mV, worst at the lag SRAM on the west edge) and 2.03% on VSS (14.2 mV); the maps are
-``doc/ir_c2_VDD.png`` and ``doc/ir_c2_VSS.png``. The chip's own drop down to these points adds to the
+more than about 25 um from a feed column or row. With that array, on the workload at TT, the drop in run c3 is 2.66% on
+VDD (18.6 mV, worst at the lag SRAM on the west edge) and 2.04% on VSS (14.3 mV); the grid is run c2's, and
+run c2's maps (2.67% and 2.03%) are ``doc/ir_c2_VDD.png`` and ``doc/ir_c2_VSS.png``. The chip's own drop down to these points adds to the
 block's, so the chip's share is what remains of the 3% per rail.
 
 Power on the workload run at TT and 1.12 GHz is 70.0 mW: 42.0 mW in the macros, 8.5 mW in the clock tree,
@@ -229,32 +231,34 @@ budget), and for an output, the time by which the budget wants the data (mean ar
 budget) less the clock-to-output. "hold" is the mean arrival less the Liberty hold for an input, and the
 shortest clock-to-output less the mean arrival for an output. Times are in ps.
 
+.. Generated by flow/port_timing.py from the Liberty views; rerun make port-timing.
+
 ======================  ===  =====  ======  ======  ========  ============================  =====  =====
 interface               dir  ports  budget  corner  mean clk  Liberty                       setup  hold
 ======================  ===  =====  ======  ======  ========  ============================  =====  =====
-samples                 in   49     360     SS      343.0     setup -75.0                   265.0  65.7
-samples                 in   49     360     FF      216.4     setup -66.1                   382.7  42.3
-tones                   in   86     400     SS      343.0     setup -166.9                  316.9  101.7
-tones                   in   86     400     FF      216.4     setup -123.1                  399.7  53.1
-tones                   out  4      400     SS      343.0     clk to out 641.1              194.9  147.1
-tones                   out  4      400     FF      216.4     clk to out 362.7              346.7  81.6
-estimate port           in   12     445     SS      343.0     setup -153.4                  258.4  96.6
-estimate port           in   12     445     FF      216.4     setup -117.5                  349.1  47.7
-estimate port           out  128    445     SS      343.0     clk to out 576.4              214.6  158.5
-estimate port           out  128    445     FF      216.4     clk to out 334.5              329.9  82.2
-events                  in   1      400     SS      343.0     setup 28.4                    121.6  133.9
-events                  in   1      400     FF      216.4     setup 17.6                    259.0  81.8
-events                  out  65     400     SS      343.0     clk to out 691.1              144.9  174.7
-events                  out  65     400     FF      216.4     clk to out 385.1              324.3  94.5
-AXI4-Lite               in   66     890     SS      309.3     no arc
-AXI4-Lite               in   66     890     FF      183.6     no arc
-AXI4-Lite               out  41     890     SS      309.3     no arc
-AXI4-Lite               out  41     890     FF      183.6     no arc
-reset and clock enable  in   2      446     SS      343.0     setup -164.4                  268.4  126.3
-reset and clock enable  in   2      446     FF      216.4     setup -122.9                  353.5  64.5
-scan                    in   13     446     SS      343.0     setup -151.8 (3 without arc)  255.8  72.1
-scan                    in   13     446     FF      216.4     setup -93.9 (3 without arc)   324.5  44.0
-scan                    out  12     446     SS      343.0     no arc
+samples                 in   49     360     SS      343.2     setup -66.7                   256.5  76.0
+samples                 in   49     360     FF      216.4     setup -62.2                   378.8  47.8
+tones                   in   86     400     SS      343.2     setup -156.2                  306.0  117.0
+tones                   in   86     400     FF      216.4     setup -115.8                  392.4  64.7
+tones                   out  4      400     SS      343.2     clk to out 646.9              189.3  144.5
+tones                   out  4      400     FF      216.4     clk to out 365.0              344.4  79.2
+estimate port           in   12     445     SS      343.2     setup -141.6                  246.4  118.5
+estimate port           in   12     445     FF      216.4     setup -113.4                  345.0  59.9
+estimate port           out  128    445     SS      343.2     clk to out 578.0              213.2  159.9
+estimate port           out  128    445     FF      216.4     clk to out 335.6              328.8  82.8
+events                  in   1      400     SS      343.2     setup 27.5                    122.3  134.4
+events                  in   1      400     FF      216.4     setup 20.1                    256.5  82.4
+events                  out  65     400     SS      343.2     clk to out 688.5              147.7  177.9
+events                  out  65     400     FF      216.4     clk to out 387.8              321.6  96.0
+AXI4-Lite               in   66     890     SS      310.6     no arc
+AXI4-Lite               in   66     890     FF      183.8     no arc
+AXI4-Lite               out  41     890     SS      310.6     no arc
+AXI4-Lite               out  41     890     FF      183.8     no arc
+reset and clock enable  in   2      446     SS      343.2     setup -154.9                  258.7  141.4
+reset and clock enable  in   2      446     FF      216.4     setup -116.5                  347.1  70.8
+scan                    in   13     446     SS      343.2     setup -155.5 (3 without arc)  259.3  74.4
+scan                    in   13     446     FF      216.4     setup -106.5 (3 without arc)  337.1  45.8
+scan                    out  12     446     SS      343.2     no arc
 scan                    out  12     446     FF      216.4     no arc
 ======================  ===  =====  ======  ======  ========  ============================  =====  =====
 
@@ -303,13 +307,15 @@ Figures that rest on the fakeram macros' single timing view, and the macro power
 Open items
 ----------
 
-- Clock slew at TT is 85.9 ps against 60 ps on 10 SRAM capture registers of the estimate macros of pairs 2 and
-  3 (half 0): their leaf nets run from the middle band to the macros' west pins. Timing at every corner is met
-  with it.
-- Two SE pins of the step gate's clones reach 322.4 ps against the 320 ps slew limit on ``scan_en``, which is
-  constant in both modes.
+- Three inputs of the step gate clones' test enable buffers reach 350.2, 342.9 and 333.8 ps at SS against the
+  320 ps slew limit (352.3 ps and a fourth pin at FF), at the far end of a ``scan_en`` net of 38.7 fF of wire.
+  The net is constant in both modes.
+- Clock skew on ``clk`` at SS is 105.7 ps against the plan's 100 ps, from one register on a leaf buffer of its
+  own (311.6 ps); without it the registers spread from 330.6 to 417.3 ps. Port skew is within its window.
+- The SRAM clock pins of ``u_ltf_est.g_pair[1]`` read 137.2 and 89.8 ps of slew at TT; sign-off judges
+  register clock pins only (every one under 28.2 ps), and the SRAMs' timing views carry no slew dependence.
 - The AXI4-Lite interface has no arcs in the timing models: the top times it flat, from the netlist and the
   SPEF.
-- Setup at SS is met by 2.39 ps and hold at FF by 4.92 ps in ``func`` and 2.60 ps in ``shift``, with the
-  block's own constraints. Flat timing at the chip top may read hold a few ps worse than the block alone.
+- Setup at SS is met by 2.90 ps, and hold by 1.55 ps at FF in both modes, with the block's own constraints.
+  Flat timing at the chip top may read hold a few ps worse than the block alone.
 - Timing and power through the fakeram macros rest on their single typical view, so they are estimates.

@@ -4,7 +4,7 @@ Runs
 One row per run that reached a stage. Slack is setup at SS in ``func`` in ps (placement: estimated wires and
 ideal clocks; global route: global-route parasitics; final: the flow's own extraction). Hold is at FF and needs
 the clock tree. DRC is the detailed router's count. The sign-off figures of run b2 are in ``backend_20.rst``,
-those of run c2 in ``closure_c2.rst``. Run c2's hold at global route is after the hold repair on routed
+those of run c2 in ``closure_c2.rst`` and those of run c3 in ``closure_c3.rst``. Run c2's hold at global route is after the hold repair on routed
 wires, in a session of both corners.
 
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
@@ -25,6 +25,11 @@ c1     global route (after tree)   20     -28.9       -46.4        n/a     0    
 c2     global route (after tree)   20     -9.6        -24.8        +12.0   0           n/a    not read      ``closure_c2.rst``
 c2     detail route (extracted)    20     -7.0        -119.6       +4.9    0           0      not read      ``closure_c2.rst``
 c2     final (sign-off)            20     +2.4        0            +4.9    0           0      94,809        ``closure_c2.rst``
+c3     tree and setup repair       20     -5.9        -11.7        +9.7    n/a         n/a    not read      ``closure_c3.rst``
+c3     global route (after tree)   20     -8.9        -11.7        +12.0   0           n/a    not read      ``closure_c3.rst``
+c3     detail route (extracted)    20     -8.1        -33.9        +1.6    0           0      not read      ``closure_c3.rst``
+c3     final (sign-off)            20     +2.9        0            +1.6    0           0      94,929        ``closure_c3.rst``
+t1     global route (after tree)   20     -8.7        -8.9         +12.0   0           n/a    not read      ``trial_t1.rst``
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
 
 Area is in the run records. The choice of ``LANES`` is recorded in ``synth_lanes.rst``.
