@@ -129,8 +129,8 @@ through placement, `signoff run --early` on the placed database (constraints, ex
 endpoints, taps), the floorplan check (the fixed outline, aspect, macro places and orientation, channel keep-outs, pin
 sides and layers, supply layers, every supply pin on VDD or VSS, scan chains), the slice check, the four-state
 reset simulation of the RTL, the SLVT share of the placement, and the self-test that plants a fault for each own
-check. CI calls it from `.ci/run`. From a clean clone of commit `523e2ec` (release 1.0 before this line was written) it
-took 1,168 s and passed 10 of 10 steps.
+check. CI calls it from `.ci/run`. From a clean clone of commit `3b16025` (run c3's documents, before this line was written)
+it took 1,132 s and passed 10 of 10 steps.
 
 ## Sign-off
 
@@ -142,8 +142,8 @@ own checks on the final database: floorplan, slice, utilization, SLVT share, clo
 FF, the reset simulation on the RTL and the final netlist, the scan shift simulation through every chain and
 its run on a broken chain, and the self-test. It prints each step's time and result; the step `signoff`
 counts as passed when the command exits 0, which it does for SIGNOFF OPEN too, so the verdict is its last
-line. On run c2's build (commit `7d5192e` with the pending list of the run record), with the build already made,
-it took 2,866 s: 1,759 s for the sign-off run, which ended SIGNOFF OPEN (27 checks passed, `clocks` and
-`electrical` open), and 1,107 s for the own checks, all of which passed. The hand-off views are in
+line. On run c3's build (commit `52bf262` with the pending list of the run record), with the build already made,
+it took 2,903 s: 1,967 s for the sign-off run, which ended SIGNOFF OPEN (28 checks passed, `electrical` open),
+and 936 s for the own checks, of which `skew` failed (105.7 ps at SS) and the other nine passed. The hand-off views are in
 `build/flow/views/` (`he_acq.lef`, `he_acq_SS.lib`, `he_acq_FF.lib`, `he_acq.v`, `he_acq.spef`, `he_acq.sdc`) and
 the GDS is `build/flow/8_final.gds`.
