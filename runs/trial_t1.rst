@@ -55,4 +55,4 @@ worst register clock slew at TT, at GR    30.4 ps            33.8 ps
 Every clock pin, the SRAMs' included, reads under 34 ps at TT at global route in the trial. It costs
 1,536 more functional hold buffers after the tree and a slightly wider spread of register arrivals, which
 the routed design would have to show. The trial is the floorplan for the next routed run; it is not in the
-flow of release 1.1, whose north SRAM clock pins therefore stay as listed in the README.
+flow of run c3, whose north SRAM clock pins therefore stay as listed in the README.
