@@ -232,7 +232,8 @@ found in run c3.
      - low
      - The tree stage gives each group of clones more than 30 um from the test enable driver a BUFx4 of its
        own (25 in run c3).
-     - Run c3: the 55 clones' SE pins read at most 158.6 ps at SS on the extracted final design (a session of SS alone). The new buffers' own inputs are row V12.
+     - Run c3: the 55 clones' SE pins read at most 158.6 ps at SS on the extracted final design (a session
+       of SS alone). The new buffers' own inputs are row V12.
    * - V12
      - Slew up to 350.2 ps against 320 ps on the inputs of three of those test enable buffers: the BUFx24 that
        feeds them drives 38.7 fF of wire up to 136 um, which read about 200 ps at global route.
