@@ -28,7 +28,7 @@ scan-sim-broken: $(FLOW)/8_final.v
 	    --break-chain 5
 
 # CLOCK TREE AND REPAIR
-$(FLOW)/5_1_setup.odb: $(FLOW)/4_scan.odb flow/cts.tcl flow/he_acq/clock.tcl flow/scan_order.tcl $(FUNC_SDC)
+$(FLOW)/5_1_setup.odb: $(FLOW)/4_scan.odb flow/cts.tcl flow/he_acq/clock.tcl flow/he_acq/clock_procs.tcl flow/scan_order.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW)/logs/5_1_setup.log | grep -E "^clock:|skew|RSZ-0062|^time|worst slack|tns|Error"
 
 $(FLOW)/5_2_hold.odb: $(FLOW)/5_1_setup.odb flow/hold.tcl $(FUNC_SDC)
@@ -38,8 +38,8 @@ $(FLOW)/5_cts.odb: $(FLOW)/5_2_hold.odb flow/hold.tcl $(SHIFT_SDC)
 	MODE=shift $(OPENROAD) flow/hold.tcl 2>&1 | tee $(FLOW)/logs/5_cts.log | grep -E "RSZ-006|^time|^shift|Error"
 
 # ROUTING
-$(FLOW)/6_groute.odb: $(FLOW)/5_cts.odb flow/route.tcl $(FUNC_SDC)
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW)/logs/6_groute.log | grep -E "^Total|GRT-0018|^time|worst slack|tns|Error"
+$(FLOW)/6_groute.odb: $(FLOW)/5_cts.odb flow/route.tcl flow/he_acq/clock_procs.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW)/logs/6_groute.log | grep -E "^clock:|^Total|GRT-0018|^time|worst slack|tns|Error"
 
 # Hold again on global-route wires, one mode a session, with incremental routing of the new cells.
 $(FLOW)/6_hold_func.odb: $(FLOW)/6_groute.odb flow/route_hold.tcl $(FUNC_SDC)

@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_buffer BUFx12_ASAP7_75t_L
+source flow/he_acq/clock_procs.tcl
 
 # ROOT
 # The aclk gate and its enable register stand in the top row under the clk pin, so aclk leaves the tree
@@ -97,7 +98,10 @@ proc cluster_centre {pins} {
 # FAR SINKS
 # Sinks more than a radius from their net's driver are grouped by halving until each group spans less than
 # that radius, and each group gets a buffer at its centre, fed from the driver's own input where the driver
-# is a buffer (a sibling of it) and from the net itself otherwise.
+# is a buffer (a sibling of it) and from the net itself otherwise. With chain set, each group's buffer is
+# fed instead from the nearest source already placed, the feed net's driver or an earlier group's buffer,
+# taken nearest first, so that no net carries the wire to every group (for constant nets, whose delay does
+# not count).
 proc split_by_span {pins span} {
     if {[llength $pins] < 2} { return [list $pins] }
     set xs {}
@@ -119,7 +123,7 @@ proc split_by_span {pins span} {
         [split_by_span [lrange $sorted $half end] $span]]
 }
 
-proc split_far_sinks {net radius master_name prefix {skip_pattern {^(BUF|ICG)}}} {
+proc split_far_sinks {net radius master_name prefix {skip_pattern {^(BUF|ICG)}} {chain 0}} {
     global block dbu
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return 0 }
@@ -138,22 +142,52 @@ proc split_far_sinks {net radius master_name prefix {skip_pattern {^(BUF|ICG)}}}
     set master [[ord::get_db] findMaster $master_name]
     set feed $net
     if {[string match BUF* [[$driver_inst getMaster] getName]]} { set feed [[$driver_inst findITerm A] getNet] }
-    set count 0
+    set places {}
     foreach group [split_by_span $far $limit] {
+        lassign [cluster_centre $group] centre_x centre_y
+        lappend places [concat [free_site $master $centre_x $centre_y] [list $group]]
+    }
+    set feed_driver [$feed getFirstOutput]
+    set feed_place [list $driver_x $driver_y]
+    if {$feed_driver ne "NULL"} { set feed_place [[$feed_driver getInst] getLocation] }
+    set sources [list [concat $feed_place [list $feed]]]
+    set count 0
+    while {[llength $places]} {
+        # The next group is the one nearest the feed's driver, or with chain set, nearest any source.
+        set best_index 0
+        set best_source [lindex $sources 0]
+        set best_distance 1e18
+        set candidates [lrange $sources 0 0]
+        if {$chain} { set candidates $sources }
+        set index 0
+        foreach place $places {
+            lassign $place site_x site_y
+            foreach source $candidates {
+                lassign $source source_x source_y
+                set distance [expr {abs($site_x - $source_x) + abs($site_y - $source_y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best_index $index
+                    set best_source $source
+                }
+            }
+            incr index
+        }
+        lassign [lindex $places $best_index] site_x site_y group
+        set places [lreplace $places $best_index $best_index]
         set name ${prefix}_[incr ::far_sink_buffers]
         set buffer [odb::dbInst_create $block $master ${name}_buffer]
         set group_net [odb::dbNet_create $block $name]
         $group_net setSigType [$net getSigType]
-        [$buffer findITerm A] connect $feed
+        [$buffer findITerm A] connect [lindex $best_source 2]
         [$buffer findITerm Y] connect $group_net
         foreach iterm $group {
             $iterm disconnect
             $iterm connect $group_net
         }
-        lassign [cluster_centre $group] centre_x centre_y
-        lassign [free_site $master $centre_x $centre_y] site_x site_y
         $buffer setLocation $site_x $site_y
         $buffer setPlacementStatus PLACED
+        lappend sources [list $site_x $site_y $group_net]
         incr count
     }
     return $count
@@ -201,12 +235,14 @@ foreach gate [$block getInsts] {
 # The clones share the gate's test enable net, which was buffered for the gate's place alone: in run c2 one
 # BUFx24 drove the step gate's 16 clones over 60 um by 84 um, and two SE pins reached 322 ps against the
 # 320 ps limit once routed. Each group of clones more than 30 um from that net's driver gets a buffer of
-# its own.
+# its own. In run c3 all those buffers hung on the one feed net, whose routed wire (38.7 fF, up to 136 um
+# from its BUFx24) gave 350.2 ps at the inputs of the farthest three; so they are chained, each fed from
+# the nearest source already placed.
 set enable_buffers 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]] || ![string match *_clone_1 [$gate getName]]} continue
     set net [[$gate findITerm SE] getNet]
-    incr enable_buffers [split_far_sinks $net 30 BUFx4_ASAP7_75t_L test_enable {^BUF}]
+    incr enable_buffers [split_far_sinks $net 30 BUFx4_ASAP7_75t_L test_enable {^BUF} 1]
 }
 global_connect
 detailed_placement
@@ -240,31 +276,6 @@ $gate_clock connect $root_net
 # REGISTER TREE
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net of the register tree whose
 # arrival, with that buffer and its wire, comes nearest the registers' mean.
-proc register_tree {net} {
-    set nets {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending current]
-        lappend nets $current
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
-            set output [[$iterm getInst] findITerm Y]
-            if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-        }
-    }
-    return $nets
-}
-
-# Arrivals in ps at the one corner loaded (SS), midway between early and late
-proc clock_arrival_at {pin_name} {
-    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
-    if {![dict exists $times clk]} { return -1 }
-    return [expr {[lindex [dict values [dict get $times clk]] 0] * 1e12}]
-}
-
-proc register_mean {clock} {
-    return [expr {[lindex [dict values [lindex [::clock_arrival::measure $clock] 2]] 0] * 1e12}]
-}
 
 # Gives a clock pin a buffer of its own beside it, fed from the register tree net that brings the
 # buffer's output nearest the target arrival. The wire is counted at 1 ps/um, as measured on M5 at SS.
@@ -297,31 +308,6 @@ proc feed_from_tree {pin target name} {
     puts [format "clock: %s from %s, estimate off by %.0f ps" [[$pin getInst] getName] [$best getName] $best_error]
 }
 
-# FREE AND GATED REGISTERS
-# Registers on the root tree's leaves against those behind a gate, as the tree builder left them.
-proc free_registers {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} continue
-        lappend pins $iterm
-    }
-    return $pins
-}
-
-proc register_arrivals {} {
-    set arrivals [dict create]
-    dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
-        dict set arrivals [get_full_name $pin] [expr {[lindex [dict values $corners] 0] * 1e12}]
-    }
-    return $arrivals
-}
-
-proc pin_name {iterm} {
-    return [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set free_names {}
@@ -339,40 +325,6 @@ foreach kind {free gated} {
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
 
-proc group_mean {group arrivals} {
-    set times {}
-    foreach iterm $group {
-        if {[dict exists $arrivals [pin_name $iterm]]} { lappend times [dict get $arrivals [pin_name $iterm]] }
-    }
-    return [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : -1}]
-}
-
-# Moves a clock input to the tree net whose driver, with the wire to the input at 1 ps/um, comes nearest
-# the wanted arrival, where that comes at least 5 ps nearer than the net it is on. Only drivers within 40 um
-# are taken for a gate, so no net gains a long wire.
-proc retap {iterm wanted {radius 40} {excluded {}}} {
-    global dbu tree_nets
-    lassign [[$iterm getInst] getLocation] x y
-    set best [$iterm getNet]
-    set best_error 1e12
-    set current_error 1e12
-    foreach net $tree_nets {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [dict exists $excluded [$net getName]]} continue
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-        if {$distance > $radius} continue
-        set arrival [clock_arrival_at [[$driver getInst] getName]/Y]
-        if {$arrival < 0} continue
-        set error [expr {abs($arrival + $distance - $wanted)}]
-        if {$net eq [$iterm getNet]} { set current_error $error }
-        if {$error < $best_error} { set best $net; set best_error $error }
-    }
-    if {$best ne [$iterm getNet] && $best_error < $current_error - 5} {
-        $iterm disconnect
-        $iterm connect $best
-    }
-}
 
 # GATE AND LEAF TAPS
 # The tree builder's estimate of a gate's own subtree is off by up to 60 ps for a few gates, and it leaves
@@ -402,7 +354,12 @@ foreach inst [$block getInsts] {
     foreach net [register_tree [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]] {
         dict set below [$net getName] 1
     }
-    if {[llength $registers]} { lappend tap_groups [list $inst $input $registers $below] }
+    # A leaf span buffer feeds one short group from a tree net at least 25 um away, so it may take a tap up
+    # to 80 um away: in run c3 the lone register u_smp_front.pipe_q[5]_reg on such a buffer stood 46 ps
+    # ahead of the mean with no nearer tap to make it up, and 19 ps ahead of every other register once
+    # routed, which alone took the skew over its budget.
+    set radius [expr {[string match clock_leaf_*_buffer [$inst getName]] ? 80 : 40}]
+    if {[llength $registers]} { lappend tap_groups [list $inst $input $registers $below $radius] }
 }
 set moved_total 0
 set target [register_mean clk]
@@ -410,11 +367,11 @@ for {set round 0} {$round < 2} {incr round} {
     set arrivals [register_arrivals]
     set moved 0
     foreach entry $tap_groups {
-        lassign $entry inst input registers below
+        lassign $entry inst input registers below radius
         set mean [group_mean $registers $arrivals]
         if {$mean < 0 || abs($mean - $target) <= 20} continue
         set pin_name [string map {\\ ""} [$inst getName]]/[[$input getMTerm] getName]
-        retap $input [expr {[clock_arrival_at $pin_name] + $target - $mean}] 40 $below
+        retap $input [expr {[clock_arrival_at $pin_name] + $target - $mean}] $radius $below
         incr moved
     }
     estimate_parasitics -placement
@@ -425,6 +382,10 @@ puts "clock: $moved_total gate and leaf moves in [expr {min($round + 1, 2)}] rou
 set arrivals [register_arrivals]
 set times [dict values $arrivals]
 puts [format "clock: clk registers %.0f to %.0f ps at SS" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+set ranked [lsort -real -stride 2 -index 1 $arrivals]
+foreach {pin arrival} [concat [lrange $ranked 0 5] [lrange $ranked end-5 end]] {
+    puts [format "clock: %-60s %.0f ps" $pin $arrival]
+}
 
 set target [register_mean clk]
 set tree_nets [register_tree $root_net]

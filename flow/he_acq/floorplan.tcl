@@ -36,7 +36,11 @@ set tier_width [expr {4 * $ram_width + 2 * $macro_channel}]
 set tier_west [expr {$core_right - $tier_width}]
 set tier_x [list $tier_west [expr {$tier_west + $ram_width + $macro_channel}] \
     [expr {$core_right - 2 * $ram_width - $macro_channel}] [expr {$core_right - $ram_width}]]
-set north_y [on_pitch [expr {$core_top - $ram_height}] 0.048 floor]
+# The north tier stands 2.16 um (eight rows) below the core's top edge, so that a strip of rows runs above
+# it for the buffers of its clock pins, which stand at the north end of the pin columns. Flush with the
+# edge, in run c3, those buffers stood west of the tier and their wire gave the pins up to 137.2 ps of slew
+# at TT (trial t1 in the run records).
+set north_y [on_pitch [expr {$core_top - $ram_height - 2.16}] 0.048 floor]
 set south_y [on_pitch $core_y 0.048 ceil]
 
 foreach name $estimate_macros index {0 1 2 3 4 5 6 7} {
