@@ -441,8 +441,11 @@ full synthesis and is fixed from RTL freeze on.
        +--------------------------------------------+
              south: no pins
 
-- Estimate macros stand in two tiers of four, flush with the north-east and south-east corners, as MY, R0, MY,
-  R0 from west to east, so that each pair faces a shared pin channel that opens on the middle band. The band
+- Estimate macros stand in two tiers of four at the north-east and south-east corners, as MY, R0, MY, R0 from
+  west to east, so that each pair faces a shared pin channel that opens on the middle band. The south tier is
+  flush with its corner; the north tier is flush with the east edge and stands eight rows (2.16 um) below the
+  north edge, so that a strip of rows above it holds the buffers of its clock pins, which sit at the north
+  end of its pin columns (design review, row V13). The band
   holds the smoothing engines, the estimate mux and the event queue, and the estimate and event pins sit on the
   east edge within it.
 - The two 128x64 macros stand flush with the west edge as MY, pins towards the core: the tone store beside the

@@ -47,7 +47,9 @@ expect {abs([um [$die dx]] - $core_width - 2 * $core_margin) < 0.001 &&
     [format "die %.3f x %.3f um, not the core with a %.2f um margin" [um [$die dx]] [um [$die dy]] $core_margin]
 
 # MACROS
-# Estimate tiers flush with the NE and SE corners, MY R0 MY R0 from west to east in name order.
+# Estimate tiers at the NE and SE corners, MY R0 MY R0 from west to east in name order: the south tier flush
+# with the corner, the north tier flush with the east edge and a strip of eight rows (2.16 um) below the
+# north edge, for the buffers of its clock pins.
 proc macro_list {master} {
     set found {}
     foreach inst $::macros {
@@ -58,6 +60,7 @@ proc macro_list {master} {
 set estimate [macro_list fakeram_256x128]
 expect {[llength $estimate] == 8} "[llength $estimate] estimate macros"
 set near 0.05
+set north_strip 2.16
 foreach inst $estimate index {0 1 2 3 4 5 6 7} {
     if {$inst eq ""} break
     set box [$inst getBBox]
@@ -65,7 +68,8 @@ foreach inst $estimate index {0 1 2 3 4 5 6 7} {
     set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
     expect {[$inst getOrient] eq $orient} "$name is [$inst getOrient], $orient expected"
     if {$index < 4} {
-        expect {abs([um [$box yMax]] - $core_top) < $near} "$name not flush with the north edge"
+        expect {abs([um [$box yMax]] - ($core_top - $north_strip)) < $near} \
+            [format "%s top %.3f um, %.2f um below the north edge expected" $name [um [$box yMax]] $north_strip]
     } else {
         expect {abs([um [$box yMin]] - $core_y) < $near} "$name not flush with the south edge"
     }
