@@ -1,10 +1,10 @@
-Trials t2 and t3: the clk arrival spread on global-route wires
-==============================================================
+Trials t2 to t4: the clk arrival spread on global-route wires
+=============================================================
 
 Run c3's routed clock skew at SS was 105.7 ps against the specification's 100 ps, and run c4 read a spread of
 102.1 ps on global-route wires before detailed routing (run c3 read 94.9 ps there). The two trials below were
-built in a separate checkout of commit ``99df26f`` from run c4's scan database (t2) or tree database (t3), to
-global route and the hold repair on its wires, while run c4 was in detailed routing. Neither was routed.
+built in a separate checkout of commit ``99df26f`` from run c4's scan database (t2) or tree database (t3 and
+t4), to global route and the hold repair on its wires, while run c4 was in detailed routing. None was routed.
 
 Where the spread comes from
 ---------------------------
@@ -68,6 +68,32 @@ setup at SS after hold on routes            -8.82 ps           -2.38 ps
 The early side came up by 21.7 ps, and setup improved, but the late groups moved 7 to 13 ps later on the new
 global route (``clkbuf_leaf_260``, fed from another leaf's net, is now the latest at 481.1 ps), so the spread
 fell only from 102.1 to 93.9 ps. Run c3's spread grew by 10.8 ps from global route to the routed design, so
-t3 alone would not meet 100 ps routed. The next step is a balance of both sides on global-route wires:
-delay in front of the early groups, and the late groups fed one buffer higher (off the leaf nets they hang
-on), taken in two rounds with a global route between them.
+t3 alone would not meet 100 ps routed.
+
+Trial t4: t3, and the late leaves fed one buffer higher
+-------------------------------------------------------
+
+The same script with one more step before the delay buffers (kept in the trial's checkout, not committed):
+each leaf buffer fed from another leaf's net whose latest register comes more than 30 ps after the mean is
+fed from that leaf buffer's own input instead. It moved 25 leaves.
+
+==========================================  =================  =================
+figure                                      trial t3           trial t4
+==========================================  =================  =================
+clk spread at SS on global-route wires      387.2 to 481.1 ps  387.2 to 490.2 ps
+setup at SS after the global-route repair   -0.16 ps           -13.87 ps
+hold buffers on routes, func                389                864
+setup at SS after hold on routes            -2.38 ps           -13.86 ps
+==========================================  =================  =================
+
+It made the late side worse: the 25 leaves load the nets one level up, which delays every leaf on them,
+and the moved leaves gain the wire from that net's driver. Moving leaves by hand against the tree builder's
+structure does not balance it.
+
+Next
+----
+
+The early side can be raised by delay buffers (t3). The late side needs the tree itself built with less
+spread between the free and the gated branches, for example a tree stage that balances on global-route
+wires instead of placement estimates, or the tree builder's own balancing with the gate clones' subtrees as
+macro-like sinks of known delay. Neither was tried.
