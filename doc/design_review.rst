@@ -6,8 +6,8 @@ worked through the plan, the fix that the specification now carries, and the tes
 R1 to R8 come from the first review, rows S1 to S6 from the second, rows T1 to T3 were found while writing
 the specification, and rows U1 and U2 came from the checks of the first routed run. Rows V1 to V9 are the
 misses of the first routed run's sign-off, by class, and the last column names the run that closed each or
-what still stands. Rows V10 and V11 are the two misses of run c2's sign-off, and rows V12 and V13 were
-found in run c3.
+what still stands. Rows V10 and V11 are the two misses of run c2's sign-off, rows V12 and V13 were
+found in run c3, and rows V14 and V15 in run c4.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,25 @@ found in run c3.
        tier 2.16 um lower, with a strip of rows above it, read every clock pin under 34 ps at TT at global
        route (trial t1), not yet routed.
      - Trial t1 (``runs/trial_t1.rst``); open.
+   * - V14
+     - A loop in the clock tree of run c4: the tree stage's balance moved ``clkbuf_leaf_254_clk_regs`` and
+       ``clkbuf_leaf_255_clk_regs`` each onto the other's net, because it excluded the nets below a buffer as
+       they stood before its first move. 12 registers take no clock; sign-off ``equiv``, ``rtl``,
+       ``structure``, ``crossings``, ``constrained`` and the gate-level bench fail. The own clock skew check
+       passed, counting only the registers reached.
+     - high
+     - The nets below are read again before each move, and the tree stage ends with a loop guard that stops
+       it when a clock net is not reached from the clock pin. The skew check fails when a register clock pin
+       takes no clock.
+     - The skew check on run c4's final database now fails ("12 of 14335 register clock pins take no clock").
+       A tree-stage build with the fix reached every clock net; not yet routed: open.
+   * - V15
+     - Timing of run c4's routed design after the ECO's swaps: setup -13.03 ps at SS into an SRAM address pin
+       of the north tier, every cell on the path SLVT already; hold -1.7 ps at FF in both modes on a scan
+       input fed straight from a register clocked 30.3 ps earlier.
+     - medium
+     - The repair stage on routed wires (``make eco-route``) sizes the setup path and buffers the failing scan
+       inputs. Its detailed route stopped twice with DRT-1231 on an SE pin of an unchanged register, and with
+       that pin's net routed again did not converge in the session, so it is not in the chain.
+     - Run c4 sign-off ``slack``; open.
+

@@ -66,14 +66,16 @@ $(FLOW)/7_eco.odb: $(FLOW)/7_route.odb $(FLOW)/7_route.spef $(FLOW)/reports/7_ec
 	        grep -E "^eco_guard|Error"; \
 	done
 
-# SLEW ON ROUTED WIRES (not in the chain)
-# Nets that the routed wires take over the slew limit get repeaters, and the touched nets are routed again.
-# On run c3 the router stopped twice with DRT-1231 (no access point on u_ltf_xcorr.index_b_q[8]_reg/SE), so
-# the final stage still starts from the ECO stage and this target stands apart: make eco-route.
+# REPAIR ON ROUTED WIRES (not in the chain)
+# What the swaps leave, setup at SS, hold at FF on scan inputs and slew, gets new or resized cells, and the
+# touched nets are routed again. On run c3 the router stopped twice here with DRT-1231 (no access point on
+# u_ltf_xcorr.index_b_q[8]_reg/SE), and on run c4 twice on another SE pin; with that pin's net routed again
+# too, its detailed route still read 1,148 violations after its second iteration, 35 minutes in, and was
+# stopped. The final stage therefore still starts from the ECO stage: make eco-route.
 .PHONY: eco-route
 eco-route: $(FLOW)/7_fix.odb
 
-$(FLOW)/7_fix.odb: $(FLOW)/7_eco.odb $(FLOW)/7_route.spef flow/eco_route.tcl $(SHIFT_SDC)
+$(FLOW)/7_fix.odb: $(FLOW)/7_eco.odb $(FLOW)/7_route.spef flow/eco_route.tcl flow/he_acq/eco_reroute.txt $(FUNC_SDC)
 	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW)/logs/7_fix.log | grep -E "^eco_route|DRT-0199|^time|Error"
 
 # FINAL DATABASE

@@ -1,22 +1,20 @@
 source flow/common.tcl
 open_stage 7_eco SS
 set ::clock_tree_built 1
-read_sdc constraints/he_acq_shift.sdc
+read_sdc constraints/he_acq_func.sdc
 protect_cells
 set_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
-
-# SLEW REPAIR ON ROUTED WIRES
-# In run c3 the routed design read five slew misses at SS that the estimates before routing had not shown:
-# the test enable net from one BUFx24 to the step gate clones' test enable buffers (350.2 ps against 320 ps
-# at the farthest) and two more. These nets are constant in both modes, so no swap in the ECO stage helps;
-# they need repeaters and new wires. As in the hold stages, the case on scan_en is lifted so that its nets
-# are seen, and the repair reads the extracted wires of the routed design.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 read_spef $build_dir/7_route.spef
 
+# REPAIR ON ROUTED WIRES
+# What the ECO stage's swaps leave: setup at SS on paths whose cells are all SLVT already (run c4: -13.0 ps
+# into an SRAM address pin of the north tier), hold at FF on scan paths with no cell between the flops
+# (run c4: -1.7 ps on u_ltf_xcorr.tim_metric[19]_reg/SI), and slew on nets that the routed wires take over
+# the limit (run c3: the test enable net of the step gate's clones, 350.2 ps). These need new or resized
+# cells and new wires. The extracted wires of the routed design stand for the unchanged nets; the ECO
+# stage's swaps changed no wire.
 proc report_slew {label} {
     global build_dir
     set file $build_dir/reports/7_fix.$label.txt
@@ -48,7 +46,65 @@ lassign [snapshot] cells_before nets_before
 
 global_route -start_incremental
 protect_slices
-repair_design -slew_margin 20 -cap_margin 10
+
+# SETUP AT SS
+# Sizing and buffering on the failing paths, in func with its case analysis.
+repair_timing -setup -setup_margin 3 -max_passes 5
+
+# HOLD AT FF
+# The FF reports of the ECO stage, one session a corner, name the failing hold paths. Each failing endpoint
+# whose path runs into a scan input gets a BUFx2 in front of that pin; a failing endpoint of another kind
+# stops the stage, as does a count of failing endpoints larger than the paths listed.
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set hold_pins [dict create]
+foreach mode {func shift} {
+    set handle [open $build_dir/reports/7_eco.ff_$mode.report.txt]
+    set summary [read $handle]
+    close $handle
+    if {![regexp {(\d+) endpoints under 0} $summary -> under]} { error "eco_route: no count in the $mode FF report" }
+    set handle [open $build_dir/reports/7_eco.ff_$mode.report.paths.txt]
+    set previous ""
+    set last_pin ""
+    set found 0
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+/\S+)\s+\(} $line -> pin]} { set previous $pin }
+        if {[regexp {data arrival time} $line] && $previous ne ""} { set last_pin $previous; set previous "" }
+        if {[regexp {slack \(VIOLATED\)} $line]} {
+            incr found
+            if {![string match */SI $last_pin]} { error "eco_route: $mode hold miss at FF on $last_pin, not a scan input" }
+            dict set hold_pins $last_pin 1
+        }
+    }
+    close $handle
+    if {$found < $under} { error "eco_route: $mode FF report lists $found of $under failing endpoints" }
+}
+set ::hold_si_buffers 0
+foreach pin_name [dict keys $hold_pins] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { error "eco_route: no pin $pin_name" }
+    set iterm [sta::sta_to_db_pin $pin]
+    set name hold_si_[incr ::hold_si_buffers]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+puts "eco_route: [dict size $hold_pins] scan inputs buffered for hold at FF"
+
+# SLEW
+# As in the hold stages, the case on scan_en is lifted so that its constant nets are seen. Only when the
+# routed wires break a limit: on run c4, which had none, repair_design stopped with RSZ-0074 (no tree from
+# the global routes of an untouched net).
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design -slew_margin 20 -cap_margin 10
+}
 protect_slices 0
 
 # LEGALIZE
@@ -83,33 +139,18 @@ dict for {name cell} $cells_after {
         }
     }
 }
-# The router finds no access point on a pin whose neighbour is new and whose old wire stays (DRT-1231 in run
-# c3's first try, on u_ltf_xcorr.index_b_q[8]_reg/SE beside a new repeater), so the nets of every cell within
-# 2 um of a new or changed cell are routed again too.
-set changed_boxes {}
-dict for {name cell} $cells_after {
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
-    set box [[$block findInst $name] getBBox]
-    lappend changed_boxes [list [expr {[$box xMin] - 2000}] [expr {[$box yMin] - 2000}] \
-        [expr {[$box xMax] + 2000}] [expr {[$box yMax] + 2000}]]
+# Only those nets: both times that the router stopped with DRT-1231 (no access point on a pin), the pin was
+# the SE pin of an unchanged register on a scan enable net that had lost its wires, in run c3 because the
+# repair had put repeaters on that net, in run c4's first try because the nets of every cell within 2 um of a
+# changed cell were routed again too, scan enable nets among them.
+set handle [open flow/he_acq/eco_reroute.txt]
+foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin eq ""} { error "eco_route: no pin [string trim $line]" }
+    dict set touched [[[sta::sta_to_db_pin $pin] getNet] getName] 1
 }
-set neighbours 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach near $changed_boxes {
-        lassign $near x0 y0 x1 y1
-        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-        incr neighbours
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                dict set touched [[$iterm getNet] getName] 1
-            }
-        }
-        break
-    }
-}
-puts "eco_route: $neighbours cells beside new or changed cells"
+close $handle
 set destroyed 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]

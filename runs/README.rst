@@ -4,7 +4,8 @@ Runs
 One row per run that reached a stage. Slack is setup at SS in ``func`` in ps (placement: estimated wires and
 ideal clocks; global route: global-route parasitics; final: the flow's own extraction). Hold is at FF and needs
 the clock tree. DRC is the detailed router's count. The sign-off figures of run b2 are in ``backend_20.rst``,
-those of run c2 in ``closure_c2.rst`` and those of run c3 in ``closure_c3.rst``. Run c2's hold at global route is after the hold repair on routed
+those of run c2 in ``closure_c2.rst``, those of run c3 in ``closure_c3.rst`` and those of run c4, whose sign-off
+failed on a loop in its clock tree, in ``closure_c4.rst``. Run c2's hold at global route is after the hold repair on routed
 wires, in a session of both corners.
 
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
@@ -30,6 +31,10 @@ c3     global route (after tree)   20     -8.9        -11.7        +12.0   0    
 c3     detail route (extracted)    20     -8.1        -33.9        +1.6    0           0      not read      ``closure_c3.rst``
 c3     final (sign-off)            20     +2.9        0            +1.6    0           0      94,929        ``closure_c3.rst``
 t1     global route (after tree)   20     -8.7        -8.9         +12.0   0           n/a    not read      ``trial_t1.rst``
+c4     global route (after tree)   20     -8.8        -26.5        +12.0   0           n/a    not read      ``closure_c4.rst``
+c4     final (sign-off, FAIL)      20     -13.0       -13.0        -1.7    0           0      95,821        ``closure_c4.rst``
+t2     global route (after tree)   20     -11.2       -32.7        +12.0   0           n/a    not read      ``trial_t2_t3.rst``
+t3     global route (after tree)   20     -2.4        -2.5         +12.0   0           n/a    not read      ``trial_t2_t3.rst``
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
 
 Area is in the run records. The choice of ``LANES`` is recorded in ``synth_lanes.rst``.

@@ -90,6 +90,14 @@ It made the late side worse: the 25 leaves load the nets one level up, which del
 and the moved leaves gain the wire from that net's driver. Moving leaves by hand against the tree builder's
 structure does not balance it.
 
+Run c4 routed
+-------------
+
+Run c4, routed and extracted, read a ``clk`` spread of 85.4 ps at SS (328.3 to 413.6 ps) against 102.1 ps on
+its global-route wires, but that figure counts 13,391 registers: a loop in the tree left 12 without a clock
+(``closure_c4.rst``), so it does not stand. Run c3 read 105.7 ps routed against 94.9 ps on its global-route
+wires.
+
 Next
 ----
 

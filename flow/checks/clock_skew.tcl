@@ -74,6 +74,18 @@ foreach clock {clk aclk} {
     }
 }
 
+# Every register clock pin must take a clock: in run c4 a loop in the tree left 12 registers without one, and
+# the arrivals above, which count only the registers reached, read 85.4 ps.
+set reached 0
+dict for {clock pins} $latencies { incr reached [dict size $pins] }
+set register_count 0
+foreach pin [all_registers -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { incr register_count }
+}
+if {$reached < $register_count} {
+    lappend failures "[expr {$register_count - $reached}] of $register_count register clock pins take no clock"
+}
+
 foreach line $lines { puts $line }
 foreach failure $failures { puts "clock_skew: $failure" }
 set summary "$corner, parasitics $parasitics, [file tail $database]"

@@ -371,6 +371,13 @@ for {set round 0} {$round < 2} {incr round} {
         set mean [group_mean $registers $arrivals]
         if {$mean < 0 || abs($mean - $target) <= 20} continue
         set pin_name [string map {\\ ""} [$inst getName]]/[[$input getMTerm] getName]
+        # The nets below are read again before each move: with those of before the first move, run c4 moved
+        # clkbuf_leaf_254 and clkbuf_leaf_255 each onto the other's net, a loop that left 12 registers
+        # without a clock.
+        set below [dict create]
+        foreach net [register_tree [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]] {
+            dict set below [$net getName] 1
+        }
         retap $input [expr {[clock_arrival_at $pin_name] + $target - $mean}] $radius $below
         incr moved
     }
@@ -417,3 +424,30 @@ estimate_parasitics -placement
 foreach clock {clk aclk} {
     puts [format "clock: %s register mean %.0f ps at SS" $clock [register_mean $clock]]
 }
+
+# LOOP GUARD
+# Every register and gate clock input must be reached from the clock pin through the tree's buffers and
+# gates; a buffer that feeds itself through the moves above leaves its registers without a clock.
+set reached [dict create]
+set pending [list $root_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $reached [$net getName]]} continue
+    dict set reached [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        set output ""
+        if {[string match BUF* $master]} { set output [[$iterm getInst] findITerm Y] }
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} { set output [[$iterm getInst] findITerm GCLK] }
+        if {$output ne "" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+}
+set unreached 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $reached [$net getName]]} continue
+    if {[$net getFirstOutput] eq "NULL"} continue
+    puts "clock: [$net getName] is not reached from the clock pin"
+    incr unreached
+}
+if {$unreached} { error "clock: $unreached clock nets not reached from the clock pin" }

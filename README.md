@@ -67,6 +67,15 @@ macros, grid, routing, static IR drop, DRC, LVS, power, corners, parasitics, con
 views. The review table (`doc/design_review.rst`) gives each class's cause, fix and run: rows V1 to V9 for run
 b2's misses, V10 to V13 for those of runs c2 and c3.
 
+Run c4 (`runs/closure_c4.rst`), built after run c3 with trial t1's floorplan and chained test enable
+buffers, closed run c3's slew miss (sign-off `electrical` passed) and brought the SRAM clock pins to 22.8 ps
+at TT, but its `make signoff` ended **SIGNOFF FAIL**: the tree stage's balance made a loop of two leaf buffers
+that leaves 12 registers without a clock (review row V14), and timing missed by -13.03 ps (setup at SS) and
+-1.7 ps (hold at FF) (review row V15). Its views were not committed, and the figures below stay run c3's. The
+tree stage now guards against such a loop and the own skew check fails on unclocked registers; neither fix has
+been through a routed build. The repair stage on routed wires (`make eco-route`) now also sizes setup paths
+and buffers failing scan inputs, but its detailed route did not finish on run c4, so it stays out of the chain.
+
 Open:
 - Slew at SS (`electrical`, in `signoff/pending`): 350.2, 342.9 and 333.8 ps against 320 ps on the inputs of
   three of the test enable buffers that run c3's tree stage gave the step gate's clones. The BUFx24 that feeds
