@@ -49,7 +49,8 @@ Settings by stage
   M5, then ``global_connect`` for the new buffers and detailed placement.
 - Scan: flops are cut into 12 chains of equal length, taken in order of the number of clock gates ahead of
   them and then west to east, each chain in a snake that starts and ends at the north edge. After the tree
-  each chain is reordered leaf by leaf. The slice registers stay where the slice script put them.
+  each chain is reordered leaf by leaf; the chains are walked in the database from each ``scan_in`` port to
+  its ``scan_out`` gate, since a chain list left by another placement cut 10 of run c4's 12 chains. The slice registers stay where the slice script put them.
 - Clock tree: each clock gate of more than 128 registers is cloned once per cluster of its registers, and one
   BUFx12 tree is built from the north pin with the gates balanced by their subtrees' delay. The SRAMs and the
   ``aclk`` gate are off the tree while it is built. A gate or leaf more than 20 ps from the registers' mean
@@ -58,7 +59,9 @@ Settings by stage
   sibling of that leaf buffer, and each group of gate clones more than 30 um from their test enable driver
   gets a BUFx4 (run c2 missed clock slew on capture registers 45 to 75 um from their leaf, and slew on the
   clones' SE pins). The ``aclk`` gate stands under the pin and is fed from the tree net whose arrival suits its branch,
-  and each SRAM gets its own buffer on the register tree, 50 ps ahead of the register mean. The SDC is read
+  and each SRAM gets its own buffer on the register tree, 100 ps ahead of the register mean, corrected on
+  the measured arrival (run c4 was fed for 50 ps by a wire model of 1 ps/um and came out 73 to 166 ps ahead
+  once routed, with -13.0 ps of setup into the SRAMs led most). The SDC is read
   again with ``::clock_tree_built`` set, so the port budgets count from the built tree.
 - Hold: both corners loaded, a margin of 12 ps, ``func`` first and then ``shift``. Setup repair leaves the fixed
   slice registers at their size.
@@ -66,7 +69,10 @@ Settings by stage
   parasitics with a slew margin of 20 ps. Hold is repaired again on the global-route parasitics, both corners
   loaded, margin 12 ps, ``func`` then ``shift``, and the new buffers are routed incrementally: in run c2 the
   global-route wires took hold at FF to -17.3 ps on the estimate macros' write data (50 ps hold time of the
-  macros), which the repair on placement wires had passed. Detailed routing then runs on 8 threads.
+  macros), which the repair on placement wires had passed. In ``shift``, each scan input still under 18 ps
+  of hold at FF then gets a BUFx2 of its own: a scan input fed straight from a register on another leaf
+  has no cell to take a margin, and run c4 read +11.2 ps there and -1.7 ps once routed. Detailed routing
+  then runs on 8 threads.
 - ECO: on the extracted routed design at SS, cells on failing setup paths and drivers over the slew limit take
   their SLVT twins, which have the same footprint, so no wire changes. A faster cell shortens hold paths too
   (in a trial at SS on run c2's global-route database, 548 swaps took hold from +14.0 to -16.5 ps), so a guard

@@ -47,6 +47,27 @@ if {$mode eq "shift"} {
 for {set pass 0} {$pass < 3 && [sta::worst_slack_cmd min] < $hold_margin * 1e-12} {incr pass} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 }
+
+# SCAN INPUTS
+# A scan input fed straight from a register on another clock leaf has no cell between to take a margin,
+# and the routed clock moved such a path by 13 ps against this estimate: run c4 read +11.2 ps at FF here
+# and -1.7 ps once routed, on u_ltf_xcorr.tim_metric[19]_reg/SI. Each scan input still under si_margin at
+# FF gets one BUFx2 of its own, which adds about 10 ps at FF; shift timing runs at 5 ns.
+if {$mode eq "shift"} {
+    set si_margin 18.0
+    set buffered 0
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach pin [get_pins -hierarchical */SI] {
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack] || $slack >= $si_margin} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [[$iterm getInst] getLocation] x y
+        insert_buffer -buffer_cell [lindex $buffer_cell 0] -load_pins [list $pin] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name si_hold_$buffered
+        incr buffered
+    }
+    puts "shift: $buffered scan inputs under $si_margin ps at FF buffered"
+}
 protect_slices 0
 global_connect
 detailed_placement

@@ -399,12 +399,120 @@ set tree_nets [register_tree $root_net]
 
 # The SRAMs are clocked ahead of the register mean, because each input needs 50 ps of hold at every
 # corner and the read path into the capture registers has time to spare.
-set sram_lead 50
+# The feed counts the wire to each SRAM's buffer at 1 ps/um, where a long wire's delay is far from linear:
+# run c4, fed for a lead of 50 ps, clocked its SRAMs 73 to 166 ps ahead of the register mean at SS once
+# routed (the placement estimate here read 82 to 154 ps, within 15 ps of the routed leads). Its SRAM inputs
+# then read from -13.0 to +216.0 ps of setup at SS and +9.7 to +101.8 ps of hold at FF, the worst setup
+# on the two SRAMs led by 166 ps. The lead is therefore set to 100 ps, which by those figures leaves every
+# SRAM input about 29 ps of setup and no hold miss over 3 ps, and each feed is corrected below on the
+# measured arrival.
+set sram_lead 100
 set index 0
 foreach entry $macro_clocks {
     feed_from_tree [lindex $entry 0] [expr {$target - $sram_lead}] sram_$index
     incr index
 }
+
+# FEED CORRECTION
+# Each SRAM's arrival is measured on placement parasitics, and its buffer is fed again from the tree net
+# that the measured delay, refitted as 25 ps and a wire term, puts nearest the wanted arrival. The wanted
+# arrival follows the register mean as measured in each round. A feed's wire loads the net that it taps:
+# fed from the trunk in a first trial of this correction, the SRAMs moved the register mean 36 ps later, so
+# no net above more than a quarter of the registers is tapped.
+proc sram_arrival {pin} {
+    return [clock_arrival_at "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+}
+proc registers_below {root_net} {
+    set order {}
+    set parent [dict create]
+    set direct [dict create]
+    set pending [list $root_net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend order $net
+        dict set direct $net 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set output ""
+            if {[string match BUF* $master]} {
+                set output [$inst findITerm Y]
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [$inst findITerm GCLK]
+            } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+                dict incr direct $net
+            }
+            if {$output ne "" && [$output getNet] ne "NULL" && ![dict exists $parent [$output getNet]]} {
+                dict set parent [$output getNet] $net
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    set below $direct
+    foreach net [lreverse $order] {
+        if {[dict exists $parent $net]} { dict incr below [dict get $parent $net] [dict get $below $net] }
+    }
+    return $below
+}
+set below_counts [registers_below $root_net]
+set register_count [dict get $below_counts $root_net]
+set feed_nets {}
+foreach net $tree_nets {
+    if {[dict exists $below_counts $net] && [dict get $below_counts $net] <= $register_count / 4} { lappend feed_nets $net }
+}
+puts "clock: [llength $feed_nets] of [llength $tree_nets] tree nets may feed an SRAM, $register_count registers"
+for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set mean [register_mean clk]
+    set wanted [expr {$mean - $sram_lead}]
+    set moved 0
+    set index 0
+    foreach entry $macro_clocks {
+        set pin [lindex $entry 0]
+        set buffer [$block findInst clock_sram_${index}_buffer]
+        incr index
+        set input [$buffer findITerm A]
+        set arrival [sram_arrival $pin]
+        if {abs($arrival - $wanted) <= 8 && [lsearch -exact $feed_nets [$input getNet]] >= 0} continue
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set driver [[$input getNet] getFirstOutput]
+        lassign [[$driver getInst] getLocation] x y
+        set wire [expr {max(1.0, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu))}]
+        set delay [expr {$arrival - [clock_arrival_at [[$driver getInst] getName]/Y]}]
+        set per_um [expr {min(1.0, max(0.05, ($delay - 25) / $wire))}]
+        set best ""
+        set best_error 1e12
+        foreach net $feed_nets {
+            set candidate [$net getFirstOutput]
+            if {$candidate eq "NULL"} continue
+            set candidate_arrival [clock_arrival_at [[$candidate getInst] getName]/Y]
+            if {$candidate_arrival < 0} continue
+            lassign [[$candidate getInst] getLocation] x y
+            set wire [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+            set error [expr {abs($candidate_arrival + 25 + $per_um * $wire - $wanted)}]
+            if {$error < $best_error} { set best $net; set best_error $error }
+        }
+        if {$best ne "" && $best ne [$input getNet]} {
+            $input disconnect
+            $input connect $best
+            incr moved
+        }
+    }
+    puts [format "clock: SRAM feed round %d, register mean %.0f ps, %d feeds moved" $round $mean $moved]
+    if {!$moved} break
+}
+estimate_parasitics -placement
+set mean [register_mean clk]
+set index 0
+foreach entry $macro_clocks {
+    set pin [lindex $entry 0]
+    set buffer [$block findInst clock_sram_${index}_buffer]
+    incr index
+    puts [format "clock: %s from %s at %.0f ps, %.0f ps ahead of the register mean" [[$pin getInst] getName] \
+        [[[$buffer findITerm A] getNet] getName] [sram_arrival $pin] [expr {$mean - [sram_arrival $pin]}]]
+}
+set target [register_mean clk]
 
 # The aclk registers lie two gates deep, so the gate's clock is moved to where its branch meets the mean.
 # The branch is measured with the gate on the loaded root net, so its buffer is moved again until the
