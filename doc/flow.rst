@@ -61,7 +61,8 @@ Settings by stage
   clones' SE pins). The ``aclk`` gate stands under the pin and is fed from the tree net whose arrival suits its branch,
   and each SRAM gets its own buffer on the register tree, 100 ps ahead of the register mean, corrected on
   the measured arrival (run c4 was fed for 50 ps by a wire model of 1 ps/um and came out 73 to 166 ps ahead
-  once routed, with -13.0 ps of setup into the SRAMs led most). The SDC is read
+  once routed, with -13.0 ps of setup into the SRAMs led most). Each feed has a repeater midway, and taps no
+  net above more than a quarter of the registers. The SDC is read
   again with ``::clock_tree_built`` set, so the port budgets count from the built tree.
 - Hold: both corners loaded, a margin of 12 ps, ``func`` first and then ``shift``. Setup repair leaves the fixed
   slice registers at their size.

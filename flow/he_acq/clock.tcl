@@ -414,11 +414,16 @@ foreach entry $macro_clocks {
 }
 
 # FEED CORRECTION
-# Each SRAM's arrival is measured on placement parasitics, and its buffer is fed again from the tree net
-# that the measured delay, refitted as 25 ps and a wire term, puts nearest the wanted arrival. The wanted
+# Each SRAM's arrival is measured on placement parasitics, and its feed is moved to the tree net that the
+# measured delay, refitted as two buffers and a wire term, puts nearest the wanted arrival. The wanted
 # arrival follows the register mean as measured in each round. A feed's wire loads the net that it taps:
 # fed from the trunk in a first trial of this correction, the SRAMs moved the register mean 36 ps later, so
 # no net above more than a quarter of the registers is tapped.
+# A long feed wire slows the edge at the buffer that it reaches: fed from up to 170 um away, the SRAM
+# buffers' inputs read up to 290 ps at SS at global route in that trial, against the 320 ps limit, which
+# routing may pass (run c3's test enable buffers read about 200 ps at global route and 350.2 ps routed);
+# limited to 80 um, the feeds of the north tier found no net early enough. Each feed therefore gets a
+# repeater midway between the tapped driver and the SRAM's buffer, moved with the feed.
 proc sram_arrival {pin} {
     return [clock_arrival_at "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
 }
@@ -455,6 +460,13 @@ proc registers_below {root_net} {
     }
     return $below
 }
+proc place_repeater {repeater driver buffer} {
+    lassign [[$driver getInst] getLocation] x y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    lassign [free_site [$repeater getMaster] [expr {($x + $buffer_x) / 2}] [expr {($y + $buffer_y) / 2}]] site_x site_y
+    $repeater setLocation $site_x $site_y
+    $repeater setPlacementStatus PLACED
+}
 set below_counts [registers_below $root_net]
 set register_count [dict get $below_counts $root_net]
 set feed_nets {}
@@ -462,6 +474,21 @@ foreach net $tree_nets {
     if {[dict exists $below_counts $net] && [dict get $below_counts $net] <= $register_count / 4} { lappend feed_nets $net }
 }
 puts "clock: [llength $feed_nets] of [llength $tree_nets] tree nets may feed an SRAM, $register_count registers"
+set repeater_master [[ord::get_db] findMaster $clock_buffer]
+set index 0
+foreach entry $macro_clocks {
+    set buffer [$block findInst clock_sram_${index}_buffer]
+    set tapped [[$buffer findITerm A] getNet]
+    set repeater [odb::dbInst_create $block $repeater_master clock_sram_${index}_repeater]
+    set net [odb::dbNet_create $block clock_sram_${index}_feed]
+    $net setSigType CLOCK
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    [$repeater findITerm A] connect $tapped
+    [$repeater findITerm Y] connect $net
+    place_repeater $repeater [$tapped getFirstOutput] $buffer
+    incr index
+}
 for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement
     set mean [register_mean clk]
@@ -471,8 +498,9 @@ for {set round 0} {$round < 5} {incr round} {
     foreach entry $macro_clocks {
         set pin [lindex $entry 0]
         set buffer [$block findInst clock_sram_${index}_buffer]
+        set repeater [$block findInst clock_sram_${index}_repeater]
         incr index
-        set input [$buffer findITerm A]
+        set input [$repeater findITerm A]
         set arrival [sram_arrival $pin]
         if {abs($arrival - $wanted) <= 8 && [lsearch -exact $feed_nets [$input getNet]] >= 0} continue
         lassign [$buffer getLocation] buffer_x buffer_y
@@ -480,7 +508,7 @@ for {set round 0} {$round < 5} {incr round} {
         lassign [[$driver getInst] getLocation] x y
         set wire [expr {max(1.0, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu))}]
         set delay [expr {$arrival - [clock_arrival_at [[$driver getInst] getName]/Y]}]
-        set per_um [expr {min(1.0, max(0.05, ($delay - 25) / $wire))}]
+        set per_um [expr {min(1.0, max(0.05, ($delay - 50) / $wire))}]
         set best ""
         set best_error 1e12
         foreach net $feed_nets {
@@ -490,12 +518,13 @@ for {set round 0} {$round < 5} {incr round} {
             if {$candidate_arrival < 0} continue
             lassign [[$candidate getInst] getLocation] x y
             set wire [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
-            set error [expr {abs($candidate_arrival + 25 + $per_um * $wire - $wanted)}]
+            set error [expr {abs($candidate_arrival + 50 + $per_um * $wire - $wanted)}]
             if {$error < $best_error} { set best $net; set best_error $error }
         }
         if {$best ne "" && $best ne [$input getNet]} {
             $input disconnect
             $input connect $best
+            place_repeater $repeater [$best getFirstOutput] $buffer
             incr moved
         }
     }
@@ -504,13 +533,20 @@ for {set round 0} {$round < 5} {incr round} {
 }
 estimate_parasitics -placement
 set mean [register_mean clk]
+proc slew_at {pin_name} { return [expr {[[lindex [[get_pins $pin_name] vertices] 0] slew rise max] * 1e12}] }
 set index 0
 foreach entry $macro_clocks {
     set pin [lindex $entry 0]
     set buffer [$block findInst clock_sram_${index}_buffer]
+    set repeater [$block findInst clock_sram_${index}_repeater]
+    set driver [[[$repeater findITerm A] getNet] getFirstOutput]
+    lassign [[$driver getInst] getLocation] x y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    puts [format "clock: %s from %s at %.0f ps, %.0f ps ahead of the register mean, %.0f um away, slew %.0f and %.0f ps at the repeater and buffer" \
+        [[$pin getInst] getName] [[[$repeater findITerm A] getNet] getName] [sram_arrival $pin] \
+        [expr {$mean - [sram_arrival $pin]}] [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}] \
+        [slew_at clock_sram_${index}_repeater/A] [slew_at clock_sram_${index}_buffer/A]]
     incr index
-    puts [format "clock: %s from %s at %.0f ps, %.0f ps ahead of the register mean" [[$pin getInst] getName] \
-        [[[$buffer findITerm A] getNet] getName] [sram_arrival $pin] [expr {$mean - [sram_arrival $pin]}]]
 }
 set target [register_mean clk]
 
