@@ -48,8 +48,11 @@ global_route -start_incremental
 protect_slices
 
 # SETUP AT SS
-# Sizing and buffering on the failing paths, in func with its case analysis.
-repair_timing -setup -setup_margin 3 -max_passes 5
+# Sizing and buffering on the failing paths, in func with its case analysis; only when a path fails, since
+# each resized cell's nets are routed again.
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 3 -max_passes 5
+}
 
 # HOLD AT FF
 # The FF reports of the ECO stage, one session a corner, name the failing hold paths. Each failing endpoint
@@ -103,8 +106,9 @@ puts "eco_route: [dict size $hold_pins] scan inputs buffered for hold at FF"
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design -slew_margin 5 -cap_margin 5
 }
+report_slew after
 protect_slices 0
 
 # LEGALIZE
