@@ -71,6 +71,67 @@ proc swap_inst {cell} {
 }
 
 set block [ord::get_db_block]
+
+# PORT SKEW
+# The registers on port paths must stand within 5% of the period of the register mean at every corner.
+# The tree stage moves the leaves of failing input paths later, within that window on placement wires;
+# routed, run c5's event data registers stood 58.1 ps after the mean at SS (45.1 ps at TT) against 44.65.
+# While the latest port register stands more than port_target after the mean, the lowest buffer of its clock
+# path that is still LVT takes its SLVT twin (same footprint, no wire changes), about 4 ps earlier each.
+# The tree's arrivals are read again after each swap; the earliest port register is reported.
+source flow/he_acq/clock_procs.tcl
+set period [get_property [get_clocks clk] period]
+set port_window [expr {0.05 * $period}]
+set port_target [expr {$port_window - 4.5}]
+set port_pins [dict create]
+foreach path_end [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 5000 \
+        -endpoint_path_count 5000 -unique_paths_to_endpoint -slack_max 1e6] {
+    set start [get_property $path_end startpoint]
+    if {![get_property $start is_port]} { dict set port_pins [get_full_name [get_cells -of_objects $start]]/CLK 1 }
+}
+foreach path_end [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max 1e6] {
+    set end [get_property $path_end endpoint]
+    if {![get_property $end is_port]} { dict set port_pins [get_full_name [get_cells -of_objects $end]]/CLK 1 }
+}
+proc port_extremes {} {
+    global port_pins
+    set arrivals [register_arrivals]
+    set times [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set late -1e9
+    set early 1e9
+    dict for {pin time} $arrivals {
+        if {![dict exists $port_pins $pin]} continue
+        if {$time - $mean > $late} { set late [expr {$time - $mean}]; set late_pin $pin }
+        if {$time - $mean < $early} { set early [expr {$time - $mean}]; set early_pin $pin }
+    }
+    return [list $late $late_pin $early $early_pin]
+}
+set clock_swaps 0
+for {set round 0} {$round < 12} {incr round} {
+    lassign [port_extremes] late late_pin early early_pin
+    puts [format "eco: port registers %.1f to +%.1f ps of the mean at SS (%s, %s)" $early $late $early_pin $late_pin]
+    if {$late <= $port_target} break
+    set iterm [sta::sta_to_db_pin [get_pins $late_pin]]
+    set chosen ""
+    while {$chosen eq ""} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master]} break
+        if {[string match *_ASAP7_75t_L $master]} { set chosen $inst } else { set iterm [$inst findITerm A] }
+    }
+    if {$chosen eq ""} { puts "eco: no LVT buffer left on the clock path of $late_pin"; break }
+    regsub {_L$} [[$chosen getMaster] getName] {_SL} twin
+    replace_cell [string map {\\ ""} [$chosen getName]] [lindex [get_lib_cells */$twin] 0]
+    puts "eco: [$chosen getName] to $twin for $late_pin"
+    incr clock_swaps
+}
+if {$early < -$port_window} { error [format "eco: port register %s %.1f ps before the mean" $early_pin $early] }
+puts "eco: $clock_swaps clock buffers swapped to SLVT for port skew"
+
 set swapped 0
 # Each round reads every failing path before it swaps a cell, since a swap invalidates the paths found; the
 # tool crashed reading paths after a swap with both corners loaded.
