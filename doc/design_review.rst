@@ -7,7 +7,8 @@ R1 to R8 come from the first review, rows S1 to S6 from the second, rows T1 to T
 the specification, and rows U1 and U2 came from the checks of the first routed run. Rows V1 to V9 are the
 misses of the first routed run's sign-off, by class, and the last column names the run that closed each or
 what still stands. Rows V10 and V11 are the two misses of run c2's sign-off, rows V12 and V13 were
-found in run c3, and rows V14 and V15 in run c4.
+found in run c3, rows V14 and V15 in run c4, row V16 in run c4's record afterwards, and rows V17 to V19 in
+run c5.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +242,8 @@ found in run c3, and rows V14 and V15 in run c4.
      - Tried: a repair stage on routed wires (``make eco-route``) added 23 repeaters, and its detailed route
        stopped twice with DRT-1231 on a pin beside them. Next: the same repeaters placed in the tree stage,
        with a wire-length limit on the test enable nets, before routing. The net is constant in both modes.
-     - Run c3 sign-off ``electrical``; open, in the pending list.
+     - Run c3 sign-off ``electrical``. Closed by run c4 (chained test enable buffers); run c5's sign-off
+       reads none of these pins over the limit (row V18 is another pin).
    * - V13
      - Clock slew at TT on the SRAM clock pins of ``u_ltf_est.g_pair[1]`` (137.2 and 89.8 ps at TT in run c3's
        sign-off, 128.8 and 86.8 ps at TT in run c2's): the north tier stands flush with the core's top edge,
@@ -251,7 +253,8 @@ found in run c3, and rows V14 and V15 in run c4.
      - Tried: rows kept at the far end of the north pin channels, withdrawn when legalization failed; the
        tier 2.16 um lower, with a strip of rows above it, read every clock pin under 34 ps at TT at global
        route (trial t1), not yet routed.
-     - Trial t1 (``runs/trial_t1.rst``); open.
+     - Trial t1 (``runs/trial_t1.rst``). Closed by run c4 (19.8 to 22.8 ps at TT) and run c5 (19.2 to 21.2 ps
+       at TT, each SRAM clock pin read on the final database with its SPEF).
    * - V14
      - A loop in the clock tree of run c4: the tree stage's balance moved ``clkbuf_leaf_254_clk_regs`` and
        ``clkbuf_leaf_255_clk_regs`` each onto the other's net, because it excluded the nets below a buffer as
@@ -263,7 +266,8 @@ found in run c3, and rows V14 and V15 in run c4.
        it when a clock net is not reached from the clock pin. The skew check fails when a register clock pin
        takes no clock.
      - The skew check on run c4's final database now fails ("12 of 14335 register clock pins take no clock").
-       A tree-stage build with the fix reached every clock net; not yet routed: open.
+       Closed by run c5: every clock net reached in the tree stage, and sign-off ``structure``, ``equiv``,
+       ``rtl``, ``crossings`` and ``constrained`` pass.
    * - V15
      - Timing of run c4's routed design after the ECO's swaps: setup -13.03 ps at SS into an SRAM address pin
        of the north tier, every cell on the path SLVT already; hold -1.7 ps at FF in both modes on a scan
@@ -272,5 +276,48 @@ found in run c3, and rows V14 and V15 in run c4.
      - The repair stage on routed wires (``make eco-route``) sizes the setup path and buffers the failing scan
        inputs. Its detailed route stopped twice with DRT-1231 on an SE pin of an unchanged register, and with
        that pin's net routed again did not converge in the session, so it is not in the chain.
-     - Run c4 sign-off ``slack``; open.
-
+     - Run c4 sign-off ``slack``. Closed by run c5 with two changes made before routing instead: the SRAM
+       feeds are corrected on the measured arrival for a lead of 100 ps (routed leads 84 to 109 ps, SRAM input
+       setup +15.6 ps at worst), and each scan input under 18 ps of hold at FF at global route gets a BUFx2
+       (2,623 of them). Run c5's sign-off reads setup +2.47 ps at SS and hold +2.84 ps at FF.
+   * - V16
+     - Run c4's scan chains: 10 of the 12 chains are cut (sign-off ``structure`` lists 10 unread
+       ``scan_in`` inputs; the own floorplan check reads 2 chains from ``scan_in``; the shift simulation
+       fails). The tree stage reordered each chain from the chain list on disk, taking the first flop listed
+       as the chain's head, and that list had been written for another placement: run c4 took trial t1's scan
+       database and kept run c3's list.
+     - high
+     - The tree stage walks each chain in the database from its ``scan_in`` port to its ``scan_out`` gate and
+       only writes the list. The walk stops with an error on a chain that forks or ends before its gate, or
+       when the chains do not hold every scan flop.
+     - On run c4's final database the walk stops ("chain 0 ends at net u_fmt_detect.n5543 after 12 flops,
+       before its scan_out gate"); on the scan database it passes, and the own floorplan check passes on run
+       c5's tree and global-route databases (12 chains).
+   * - V17
+     - Port skew in run c5's first sign-off: the event data registers stood 58.1 ps after the register mean at
+       SS (45.15 ps at TT) against 5% of the period (44.65 ps), 20 of 361 port registers over. The tree stage
+       had moved their leaves later for the ``evt_tready`` input paths, within the window on placement wires;
+       routed, the register mean came 11 ps earlier than run c4's while those leaves did not.
+     - high
+     - The ECO stage swaps the lowest LVT buffer on the clock path of the latest port register to its SLVT twin
+       (same footprint, no wire changes) while that register stands more than 40.15 ps after the mean.
+     - Run c5: five swaps, port skew 42.5 ps at SS (the earliest register, unchanged), 33.4 ps at TT, 30.5 ps
+       at FF in the second sign-off; the own clock skew check reads 88.9 ps at SS (106.8 before). Closed.
+   * - V18
+     - Slew 348.3 ps against 320 ps at SS on ``u_ltf_est.n35270/B`` in run c5: a NAND2x1, SLVT already, drives
+       29.3 fF of wire 87 um north to a gate beside the north tier's SRAM write data. The repair at global
+       route left it under the limit on its estimate.
+     - low
+     - No cell of the same footprint drives harder, so it needs a new or resized cell and new wires. Tried:
+       the repair stage on routed wires (``make eco-route``) put 4 buffers on 4 nets; its detailed route read
+       810 violations 12 minutes into its first iteration and was stopped (runs c3 and c4: DRT-1231 twice, and
+       no convergence in 35 minutes). The net has 98.9 ps of setup slack.
+     - Run c5 sign-off ``electrical``; open, in the pending list.
+   * - V19
+     - Utilization of run c5: 56.58% of the fixed outline, which does not round to the plan's 56% (run c3:
+       56.19%).
+     - low
+     - The 2,623 BUFx2 put on scan inputs for hold at FF (row V15) take 191.2 um2, more than the 182.3 um2 of
+       cell area that run c5 has over run c3 (14,260.1 against 14,077.8 um2). Not fixed:
+       a smaller margin than 18 ps trades it against the hold miss that run c4 had.
+     - Own utilization check on run c5's final database; open.

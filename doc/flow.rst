@@ -80,7 +80,10 @@ Settings by stage
   step at FF first lists every cell with an output within 20 ps of a hold miss, and those are not swapped. The
   guard and the reports after the ECO hold FF alone, one mode a session: with SS and FF in one session the
   tool crashed reading paths after a swap, and once that was avoided it read setup at -989 ps after the first
-  swaps, because the ``aclk`` latency mixes the corners.
+  swaps, because the ``aclk`` latency mixes the corners. Before those swaps, while the latest register on a
+  port path stands more than 40.15 ps after the register mean at SS (the window is 5% of the period, 44.65
+  ps), the lowest LVT buffer on its clock path takes its SLVT twin (run c5: five buffers, from +58.1 to +38.5
+  ps; the tree stage had moved those registers' leaves later for input paths on placement wires).
 - Slew on routed wires (``make eco-route``, not in the chain): ``repair_design`` on the extracted wires with
   the case on ``scan_en`` lifted, every other cell locked, and the wires of the touched nets and of the cells
   within 2 um of a new cell removed and routed again. On run c3 the detailed route stopped twice with

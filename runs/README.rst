@@ -4,8 +4,8 @@ Runs
 One row per run that reached a stage. Slack is setup at SS in ``func`` in ps (placement: estimated wires and
 ideal clocks; global route: global-route parasitics; final: the flow's own extraction). Hold is at FF and needs
 the clock tree. DRC is the detailed router's count. The sign-off figures of run b2 are in ``backend_20.rst``,
-those of run c2 in ``closure_c2.rst``, those of run c3 in ``closure_c3.rst`` and those of run c4, whose sign-off
-failed on a loop in its clock tree, in ``closure_c4.rst``. Run c2's hold at global route is after the hold repair on routed
+those of run c2 in ``closure_c2.rst``, those of run c3 in ``closure_c3.rst``, those of run c4, whose sign-off
+failed on a loop in its clock tree, in ``closure_c4.rst``, and those of run c5 in ``closure_c5.rst``. Run c2's hold at global route is after the hold repair on routed
 wires, in a session of both corners.
 
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
@@ -35,6 +35,9 @@ c4     global route (after tree)   20     -8.8        -26.5        +12.0   0    
 c4     final (sign-off, FAIL)      20     -13.0       -13.0        -1.7    0           0      95,821        ``closure_c4.rst``
 t2     global route (after tree)   20     -11.2       -32.7        +12.0   0           n/a    not read      ``trial_t2_t3.rst``
 t3     global route (after tree)   20     -2.4        -2.5         +12.0   0           n/a    not read      ``trial_t2_t3.rst``
+c5     global route (after tree)   20     -7.6        -8.8         +10.8   0           n/a    not read      ``closure_c5.rst``
+c5     detail route (extracted)    20     -24.6       -1,216.3     +2.8    0           0      not read      ``closure_c5.rst``
+c5     final (sign-off)            20     +2.5        0            +2.8    0           0      97,493        ``closure_c5.rst``
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
 
 Area is in the run records. The choice of ``LANES`` is recorded in ``synth_lanes.rst``.

@@ -7,102 +7,95 @@ smoothed 2x2 channel estimates that the equalizer reads. It is one flat block on
 aimed at 1.12 GHz (893 ps) at the SS corner with 5% OCV.
 
 **Release 1.0** (tag `v1.0`) is the routed design of run c2 in the fixed outline; its notes are
-`doc/release_1.0.rst`. The main line now carries run c3, whose views are in `views/`. Neither is **signed
-off**. Run c3's `make signoff` ends SIGNOFF OPEN with one listed miss, slew on three inputs of the test enable
-buffers of the constant `scan_en` net, and its own clock skew check fails at 105.7 ps against 100 ps (see
-Status). Run c3 closed run c2's clock slew miss, but it traded run c2's other miss for these two, so it was not
-released.
+`doc/release_1.0.rst`. The main line now carries run c5, whose views are in `views/`. Neither is **signed
+off**. Run c5's `make signoff` ends **SIGNOFF OPEN**: 28 checks pass and one listed miss stands, slew of
+348.3 ps against 320 ps at SS on one input pin (`u_ltf_est.n35270/B`); of the own checks, utilization fails at
+56.58% against the plan's 56% (see Status). Run c5 closed run c3's slew miss, run c3's clock skew miss (88.9 ps
+at SS) and both of run c4's timing misses, but it is not released, since it is not signed off.
 
 ![Routed he_acq](doc/layout_units.png)
 
-The routed design of run c3, cells coloured by unit: the eight estimate macros in two tiers on the east side,
+The routed design of run c5, cells coloured by unit: the eight estimate macros in two tiers on the east side,
 the tone and lag SRAMs on the west edge, the correlator's slice columns in the south-west, and the pins by
-interface. The M8 and M9 grid with the 24 feed points a rail is `doc/layout_power.png`, the congestion at
-global route `doc/layout_congestion.png` (all three of run c3), and the static drop maps of run c2
-`doc/ir_c2_VDD.png` and `doc/ir_c2_VSS.png` (run c3 has the same grid and reads within 0.01 point).
+interface. The M8 and M9 grid with the 24 feed points a rail is `doc/layout_power.png` and the congestion at
+global route `doc/layout_congestion.png` (both of run c5); the static drop maps `doc/ir_c2_VDD.png` and
+`doc/ir_c2_VSS.png` are run c2's (run c5 has the same grid; its sign-off reads 2.68% on VDD and 2.29% on VSS).
 
 ## Targets and results
 
-Figures are from run c3: the flow of commit `3db2ca6` built from the floorplan on, its views committed in
-`52bf262`, and `SIGNOFF_ARGS=--record make signoff` on that build (recorded in `runs/closure_c3.rst` and
-`runs/signoff.csv`). Run c2's figures, those of release 1.0, are in `runs/closure_c2.rst`. The runs are listed
-in `runs/README.rst`.
+Figures are from run c5: the flow of commit `e6639e6` built from the tree stage on (placement and scan as run
+c4's), its views committed in `e6639e6`, and `SIGNOFF_ARGS=--record make signoff` on that build (recorded in
+`runs/closure_c5.rst` and `runs/signoff.csv`). Run c2's figures, those of release 1.0, are in
+`runs/closure_c2.rst`, and run c3's in `runs/closure_c3.rst`. The runs are listed in `runs/README.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, `func` | 893 ps, slack >= 0 | +2.90 ps at SS; TT +140.0 ps, FF +191.1 ps; `shift` +2,545 ps at SS | sign-off |
-| hold at SS, TT and FF | >= 0 | `func` SS +13.50, TT +9.70, FF +1.55 ps; `shift` SS +12.18, TT +8.58, FF +1.55 ps | sign-off |
+| core clock at SS, `func` | 893 ps, slack >= 0 | +2.47 ps at SS; TT +126.4 ps, FF +183.5 ps; `shift` +2,519 ps at SS | sign-off |
+| hold at SS, TT and FF | >= 0 | `func` SS +16.48, TT +13.91, FF +2.84 ps; `shift` SS +16.48, TT +12.04, FF +2.84 ps | sign-off |
 | cycles per sample | <= 7 | 7 | bench `workload` |
 | format decision | <= 10 cycles | 9 in every run | bench |
 | smoothed estimates | <= 9,000 cycles | 4,165 in `workload`, 5,127 at most | bench |
 | coverage | 90% of lines and branches | 99.1% and 99.0% | sign-off |
 | mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | sign-off |
-| utilization | 56% | 56.19% routed in the fixed outline | own check |
+| utilization | 56% | **56.58% routed in the fixed outline, does not round to 56% (miss)** | own check |
 | core aspect | 1.5 | 1.501 (176.094 x 264.330 um) | own check |
 | die area | at most 47,504 um2 | 47,502.9 um2 (178.254 x 266.490 um) | sign-off |
 | slice placement | every scripted register within one site | 4,956 of 4,956 on the final database | own check |
-| SLVT share | <= 25% of cells | 4.12% (3,913 of 94,929 cells) | own check |
-| clock skew at SS | <= 100 ps | **105.7 ps on `clk` (311.6 to 417.3 ps), miss**; 18.8 ps on `aclk`; FF 62.8 ps | own check |
-| clock insertion at SS | <= 500 ps | 417.3 ps on `clk`, 350.2 ps on `aclk` | own check |
-| port skew | within 5% of the period (44.65 ps) | 34.4 ps | sign-off |
-| clock slew at TT | <= 60 ps | 28.2 ps, worst of 14,335 register clock pins (run c2: 85.9 ps) | sign-off |
-| slew at SS | <= 320 ps | **350.2 ps on 3 test enable buffer inputs of `scan_en` (miss)** | sign-off |
-| scan | 12 chains within 5% | 12 chains of 1,194 to 1,195 flops (0.08%) | scan stage |
-| scan shift simulation | every chain | all 12 chains of the final netlist, 0 wrong bits | own check |
+| SLVT share | <= 25% of cells | 4.47% (4,357 of 97,493 cells) | own check |
+| clock skew at SS | <= 100 ps | 88.9 ps on `clk` (318.4 to 407.3 ps), 14.5 ps on `aclk`; FF 58.7 ps | own check |
+| clock insertion at SS | <= 500 ps | 407.3 ps on `clk`, 342.5 ps on `aclk` | own check |
+| port skew | within 5% of the period (44.65 ps) | 42.5 ps at SS, 33.4 ps at TT, 30.5 ps at FF | sign-off |
+| clock slew at TT | <= 60 ps | 30.6 ps, worst of 14,335 register clock pins; SRAM clock pins 19.2 to 21.2 ps | sign-off; own session |
+| slew at SS | <= 320 ps | **348.3 ps on `u_ltf_est.n35270/B` (miss, listed)** | sign-off |
+| scan | 12 chains within 5% | 12 chains of 1,194 to 1,195 flops | scan stage |
+| scan shift simulation | every chain | all 12 chains of the final netlist, 2,405 bits checked, 0 wrong | own check |
 | reset simulation | no control output unknown | 13 of 13 known, on the RTL and the final netlist | own check |
-| RTL proof | final netlist equals the RTL | pass (301 of 44,955 points rest on random runs) | sign-off |
-| routing | no violation | 0 router violations (6,357 s on 8 threads) | detail route, sign-off |
-| static IR drop | <= 3% per rail | 2.66% on VDD (18.6 mV), 2.04% on VSS (24 feed points a rail) | sign-off |
+| RTL proof | final netlist equals the RTL | pass (14,486 of 14,789 register next states proved; 0 differences in 64 random runs of 20,000 cycles) | sign-off |
+| routing | no violation | 0 router violations (6,677 s on 8 threads) | detail route, sign-off |
+| static IR drop | <= 3% per rail | 2.68% on VDD (18.8 mV), 2.29% on VSS (24 feed points a rail) | sign-off |
 | DRC, LVS | kit deck clean | DRC clean in the judged rules on 98 of 486 windows; LVS clean | sign-off |
-| power on the workload | none | 70.0 mW at TT (macros 42.0 mW, clock 8.5 mW, leakage 1.5 mW) | sign-off |
-| placed cells | about 50,000 (plan) | 94,929 at `LANES` = 20 | sign-off |
+| power on the workload | none | 70.3 mW at TT (clock 8.8 mW, leakage 1.5 mW) | sign-off |
+| placed cells | about 50,000 (plan) | 97,493 at `LANES` = 20 | sign-off |
 
 ## Status
 
 Closed: the specification, the reference model and its tests, the RTL at full size, the testbench (every run
 bit-exact against the model), coverage and mutants, and the back end in make from synthesis to the views.
-Run c3 passed every check of the sign-off except `electrical`: timing in both modes at every corner, clocks
+Run c5 passed every check of the sign-off except `electrical`: timing in both modes at every corner, clocks
 (clock slew at TT, port skew), the RTL proof on the final netlist, size, structure, crossings, placement,
-macros, grid, routing, static IR drop, DRC, LVS, power, corners, parasitics, constraints and the rebuilt
-views. The review table (`doc/design_review.rst`) gives each class's cause, fix and run: rows V1 to V9 for run
-b2's misses, V10 to V13 for those of runs c2 and c3.
+macros, grid, routing, static IR drop, DRC, LVS, power, the gate-level bench, corners, parasitics, constraints
+and the rebuilt views. The review table (`doc/design_review.rst`) gives each class's cause, fix and run: rows
+V1 to V9 for run b2's misses, V10 to V18 for those of runs c2 to c5.
 
-Run c4 (`runs/closure_c4.rst`), built after run c3 with trial t1's floorplan and chained test enable
-buffers, closed run c3's slew miss (sign-off `electrical` passed) and brought the SRAM clock pins to 22.8 ps
-at TT, but its `make signoff` ended **SIGNOFF FAIL**: the tree stage's balance made a loop of two leaf buffers
-that leaves 12 registers without a clock (review row V14), and timing missed by -13.03 ps (setup at SS) and
--1.7 ps (hold at FF) (review row V15). Its views were not committed, and the figures below stay run c3's. The
-tree stage now guards against such a loop and the own skew check fails on unclocked registers; neither fix has
-been through a routed build. The repair stage on routed wires (`make eco-route`) now also sizes setup paths
-and buffers failing scan inputs, but its detailed route did not finish on run c4, so it stays out of the chain.
+Run c5 (`runs/closure_c5.rst`) is run c4's flow with four changes: the tree stage's loop fix and guard (every
+clock net reached), scan chains walked in the database (run c4 cut 10 of 12), SRAM clock feeds corrected on the
+measured arrival for a lead of 100 ps with a repeater midway (run c4's leads were 73 to 166 ps, and its worst
+setup, -13.03 ps, went into the SRAMs led most), and a BUFx2 on each scan input under 18 ps of hold at FF at
+global route (run c4 missed by 1.7 ps there once routed). Its first sign-off failed on port skew (58.1 ps at
+SS on the event data registers, whose leaves the tree stage had moved later for input paths); the ECO stage
+now swaps five clock buffers on their path to SLVT, which kept the window and also brought the own clock skew
+check under 100 ps.
 
 Open:
-- Slew at SS (`electrical`, in `signoff/pending`): 350.2, 342.9 and 333.8 ps against 320 ps on the inputs of
-  three of the test enable buffers that run c3's tree stage gave the step gate's clones. The BUFx24 that feeds
-  them drives 38.7 fF of wire up to 136 um; the global-route estimate read about 200 ps there. The net is
-  constant in both modes. A repair stage on the routed wires (`make eco-route`, `flow/eco_route.tcl`) added 23
-  repeaters, but its detailed route stopped twice with DRT-1231 on a pin beside them, so it is not in the chain.
-  Review row V12.
-- Clock skew at SS (own check, fails): 105.7 ps on `clk` against the plan's 100 ps. The earliest register,
-  `u_smp_front.pipe_q[5]_reg` at 311.6 ps, stands alone on one of the new leaf buffers and 19 ps ahead of the
-  next; without it the registers spread over 86.7 ps. `make signoff`'s step `skew` fails on it.
-- SRAM clock pins: the north tier's clock pins read up to 137.2 ps of slew at TT, because the tier stands flush
-  with the core's top edge and their buffers stand west of it. Sign-off judges register clock pins only; the
-  plan asks for every clock pin. A floorplan with a row strip above the north tier (trial t1,
-  `runs/trial_t1.rst`) read every clock pin under 34 ps at global route and is the next routed run. Review row
-  V13.
-- Hold at FF is met by 1.55 ps in both modes (run c2: 4.92 and 2.60 ps); flat timing at the chip top may read
-  a few ps worse.
+- Slew at SS (`electrical`, in `signoff/pending`): 348.3 ps against 320 ps on `u_ltf_est.n35270/B`, at the end
+  of 29.3 fF of wire (87 um) from a NAND2x1 that is SLVT already; the net has 98.9 ps of setup slack. It needs a
+  resized or new cell with new wires. The repair stage on routed wires (`make eco-route`, `flow/eco_route.tcl`)
+  put buffers on it, but in three attempts over runs c3 to c5 its detailed route never converged within the
+  session (run c5: 445 and then 810 violations 12 minutes into its first iteration), so it is not in the chain.
+  Review row V18.
+- Utilization (own check, fails): 56.58% of the fixed outline against the plan's 56% (run c3: 56.19%). The
+  2,623 BUFx2 on scan inputs that close hold at FF take 191.2 um2, more than the 182.3 um2 of cell area that run
+  c5 has over run c3.
+- Hold at FF is met by 2.84 ps in both modes; flat timing at the chip top may read a few ps worse.
 
 Also open or listed:
 - `make signoff` was run on a build already made, not from a clean checkout: a whole build takes about three
-  and a half hours, two of them in detailed routing. A clean checkout rebuilds run c3 only if the build repeats
-  it: run c3 repeated run c2 exactly up to the scan stage in the same session and at the same thread count,
-  while runs c1 and c2, made in different sessions, differed in detail.
+  and a half hours, nearly two of them in detailed routing. A clean checkout rebuilds run c5 only if the build
+  repeats it; runs made in different sessions have differed in detail.
 - The Liberty views have no timing arcs for the AXI4-Lite ports, because `aclk` is generated inside the
   block; the integration notes ask the chip top to time that interface flat.
-- The planned size of about 50,000 placed cells is not reachable with the function as specified; run c3
-  places 94,929 cells at the lowest lane count.
+- The planned size of about 50,000 placed cells is not reachable with the function as specified; run c5
+  places 97,493 cells at the lowest lane count.
 - The ECO stage's own report after its swaps is not trusted: in that session the timing read -1,084 ps where
   a fresh session read -8.9 ps. The figure once given for the ECO on run b2 (-21.8 to +4.9 ps) came from such
   a report and is withdrawn.
@@ -120,7 +113,7 @@ Also open or listed:
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the Tcl flow on Yosys and OpenROAD, with the block's setup, floorplan, slice and clock files |
 | `signoff/` | sign-off configuration and the pending list |
-| `views/` | the hand-off LEF, Liberty at SS and FF and SDC of run c3, written by `make views-commit` |
+| `views/` | the hand-off LEF, Liberty at SS and FF and SDC of run c5, written by `make views-commit` |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
@@ -145,14 +138,14 @@ it took 1,132 s and passed 10 of 10 steps.
 
     make signoff
 
-It builds every result from the committed files (the back end after placement takes about three hours, 106
+It builds every result from the committed files (the back end after placement takes about three hours, 111
 minutes of it in detailed routing on 8 threads), runs `signoff run signoff/he_acq.toml` in full, and then the
 own checks on the final database: floorplan, slice, utilization, SLVT share, clock skew and insertion at SS and
 FF, the reset simulation on the RTL and the final netlist, the scan shift simulation through every chain and
 its run on a broken chain, and the self-test. It prints each step's time and result; the step `signoff`
 counts as passed when the command exits 0, which it does for SIGNOFF OPEN too, so the verdict is its last
-line. On run c3's build (commit `52bf262` with the pending list of the run record), with the build already made,
-it took 2,903 s: 1,967 s for the sign-off run, which ended SIGNOFF OPEN (28 checks passed, `electrical` open),
-and 936 s for the own checks, of which `skew` failed (105.7 ps at SS) and the other nine passed. The hand-off views are in
+line. On run c5's build (commit `e6639e6` with the pending list of the run record), with the build already made,
+it took 2,299 s: 1,426 s for the sign-off run, which ended SIGNOFF OPEN (28 checks passed, `electrical` open),
+and 873 s for the own checks, of which `utilization` failed (56.58%) and the other nine passed. The hand-off views are in
 `build/flow/views/` (`he_acq.lef`, `he_acq_SS.lib`, `he_acq_FF.lib`, `he_acq.v`, `he_acq.spef`, `he_acq.sdc`) and
 the GDS is `build/flow/8_final.gds`.
