@@ -39,7 +39,7 @@ $(FLOW)/5_cts.odb: $(FLOW)/5_2_hold.odb flow/hold.tcl $(SHIFT_SDC)
 
 # ROUTING
 $(FLOW)/6_groute.odb: $(FLOW)/5_cts.odb flow/route.tcl flow/he_acq/clock_procs.tcl $(FUNC_SDC)
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW)/logs/6_groute.log | grep -E "^clock:|^Total|GRT-0018|^time|worst slack|tns|Error"
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW)/logs/6_groute.log | grep -E "^clock:|^long wires|^Total|GRT-0018|^time|worst slack|tns|Error"
 
 # Hold again on global-route wires, one mode a session, with incremental routing of the new cells.
 $(FLOW)/6_hold_func.odb: $(FLOW)/6_groute.odb flow/route_hold.tcl $(FUNC_SDC)

@@ -52,9 +52,13 @@ for {set pass 0} {$pass < 3 && [sta::worst_slack_cmd min] < $hold_margin * 1e-12
 # A scan input fed straight from a register on another clock leaf has no cell between to take a margin,
 # and the routed clock moved such a path by 13 ps against this estimate: run c4 read +11.2 ps at FF here
 # and -1.7 ps once routed, on u_ltf_xcorr.tim_metric[19]_reg/SI. Each scan input still under si_margin at
-# FF gets one BUFx2 of its own, which adds about 10 ps at FF; shift timing runs at 5 ns.
+# FF gets one BUFx2 of its own, which adds about 12 ps at FF; shift timing runs at 5 ns.
+# Run c5 buffered every scan input under 18 ps: 2,623 buffers and 191.2 um2, which put utilization at 56.58%.
+# Its sign-off at FF against this estimate, over the 10,013 unbuffered scan inputs under 30 ps here, moved
+# them by -8.5 ps at worst (median -0.3 ps); run c4's -12.9 ps is the worst seen. A margin of 15 ps covers
+# both and buffers the inputs under it only.
 if {$mode eq "shift"} {
-    set si_margin 18.0
+    set si_margin 15.0
     set buffered 0
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach pin [get_pins -hierarchical */SI] {
