@@ -39,15 +39,20 @@ lap eco_extraction
 set hold_guard 10.0
 set guarded [dict create]
 set handle [open $build_dir/reports/7_eco.hold_guard.txt]
-foreach name [split [read $handle] \n] {
-    if {$name ne ""} { dict set guarded $name 1 }
+# Each line: a cell, its worst hold slack at FF on its outputs and on a register's D and SI ("-" for none).
+foreach line [split [read $handle] \n] {
+    if {$line eq ""} continue
+    lassign $line name outputs inputs
+    dict set guarded $name [list $outputs $inputs]
 }
 close $handle
 puts "eco: [dict size $guarded] cells kept for hold at FF"
 set refused 0
 proc slvt_twin {cell} {
     global hold_guard guarded refused
-    if {[dict exists $guarded [string map {\\ ""} [get_full_name $cell]]]} {
+    set name [string map {\\ ""} [get_full_name $cell]]
+    if {[dict exists $guarded $name] && [lindex [dict get $guarded $name] 0] ne "-" \
+            && [lindex [dict get $guarded $name] 0] < 20.0} {
         incr refused
         return ""
     }
@@ -162,6 +167,60 @@ foreach line [split $slew_report \n] {
     incr swapped [swap_inst [get_cells -of_objects $drivers]]
 }
 puts "eco: $swapped cells swapped to SLVT, $refused refusals for hold at FF"
+
+# ENDPOINT REGISTERS
+# A register at the end of a path that still fails takes its SLVT twin, which has a shorter setup time and
+# the same footprint. In run c6, after the rounds above, the only failing path ran from evt_tready to
+# u_ctrl.evt_tdata[40]_reg/D at -2.41 ps at SS with every cell on it SLVT; a session on the final database
+# read +1.96 ps with that register SLVT, and hold at FF 4.5 ps less on its output (16.8 to 12.3 ps) and 1.6 ps
+# less on D. A register is swapped only if the guard step read at least endpoint_guard of hold at FF on its
+# outputs and on its D and SI, and its outputs keep hold_guard at SS here. The timing of this session after
+# many swaps has read far off before (see the note at the end), so the step acts only when no more than
+# endpoint_limit endpoints fail, none by more than endpoint_worst.
+set endpoint_guard 10.0
+set endpoint_limit 20
+set endpoint_worst -20.0
+set failing [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
+set registers [dict create]
+foreach path_end $failing {
+    set cell [get_cells -of_objects [get_property $path_end endpoint]]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    dict set registers [string map {\\ ""} [get_full_name $cell]] [list $cell [get_property $path_end slack]]
+}
+set endpoint_swaps 0
+if {[llength $failing] > $endpoint_limit || ([llength $failing] \
+        && [get_property [lindex $failing 0] slack] < $endpoint_worst)} {
+    puts "eco: [llength $failing] failing endpoints read after the swaps, endpoint registers left as they are"
+} else {
+    dict for {name entry} $registers {
+        lassign $entry cell slack
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        set reason ""
+        if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+            set reason "not LVT"
+        } elseif {[$inst isDoNotTouch] || [$inst getPlacementStatus] eq "FIRM"} {
+            set reason "a slice register"
+        } elseif {[dict exists $guarded $name]} {
+            foreach value [dict get $guarded $name] {
+                if {$value ne "-" && $value < $endpoint_guard} { set reason "hold at FF $value ps" }
+            }
+        }
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            set hold [get_property $pin slack_min]
+            if {$reason eq "" && [string is double -strict $hold] && $hold < $hold_guard} { set reason "hold at SS $hold ps" }
+        }
+        if {$reason ne ""} {
+            puts [format "eco: endpoint register %s at %.2f ps kept (%s)" $name $slack $reason]
+            continue
+        }
+        replace_cell $name [lindex [get_lib_cells */$twin] 0]
+        puts [format "eco: endpoint register %s at %.2f ps to %s" $name $slack $twin]
+        incr endpoint_swaps
+    }
+}
+puts "eco: $endpoint_swaps endpoint registers swapped to SLVT"
 lap eco_repair
 
 # CHECK

@@ -29,17 +29,33 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $base.paths.txt
 puts "eco_guard $step: [exec cat $base.txt]"
 
 if {$step eq "guard"} {
+    # One line a cell: its name, its worst hold slack at FF over its outputs and, for a register, over its
+    # data inputs D and SI (or "-"), in ps. A cell is listed when either is under hold_guard.
     set handle [open $build_dir/reports/7_eco.hold_guard.txt w]
     set listed 0
-    foreach cell [get_cells *] {
-        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    proc worst_min {pins} {
+        set worst ""
+        foreach pin $pins {
             set slack [get_property $pin slack_min]
-            if {[string is double -strict $slack] && $slack < $hold_guard} {
-                puts $handle [string map {\\ ""} [get_full_name $cell]]
-                incr listed
-                break
-            }
+            if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
         }
+        return $worst
+    }
+    foreach cell [get_cells *] {
+        set outputs [worst_min [get_pins -quiet -of_objects $cell -filter "direction == output"]]
+        set inputs ""
+        if {[[sta::sta_to_db_inst $cell] findITerm CLK] ne "NULL"} {
+            set data_pins {}
+            foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+                if {[get_property $pin lib_pin_name] in {D SI}} { lappend data_pins $pin }
+            }
+            set inputs [worst_min $data_pins]
+        }
+        set low [expr {($outputs ne "" && $outputs < $hold_guard) || ($inputs ne "" && $inputs < $hold_guard)}]
+        if {!$low} continue
+        puts $handle [format "%s %s %s" [string map {\\ ""} [get_full_name $cell]] \
+            [expr {$outputs eq "" ? "-" : [format %.2f $outputs]}] [expr {$inputs eq "" ? "-" : [format %.2f $inputs]}]]
+        incr listed
     }
     close $handle
     puts "eco_guard: $listed cells within $hold_guard ps of a hold miss at FF"
