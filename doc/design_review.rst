@@ -7,8 +7,8 @@ R1 to R8 come from the first review, rows S1 to S6 from the second, rows T1 to T
 the specification, and rows U1 and U2 came from the checks of the first routed run. Rows V1 to V9 are the
 misses of the first routed run's sign-off, by class, and the last column names the run that closed each or
 what still stands. Rows V10 and V11 are the two misses of run c2's sign-off, rows V12 and V13 were
-found in run c3, rows V14 and V15 in run c4, row V16 in run c4's record afterwards, and rows V17 to V19 in
-run c5.
+found in run c3, rows V14 and V15 in run c4, row V16 in run c4's record afterwards, rows V17 to V19 in
+run c5, and row V20 in run c6.
 
 .. list-table::
    :header-rows: 1
@@ -306,18 +306,33 @@ run c5.
    * - V18
      - Slew 348.3 ps against 320 ps at SS on ``u_ltf_est.n35270/B`` in run c5: a NAND2x1, SLVT already, drives
        29.3 fF of wire 87 um north to a gate beside the north tier's SRAM write data. The repair at global
-       route left it under the limit on its estimate.
+       route left it under the limit on its estimate (217 ps; 24.8 fF of the routed load is coupling to the
+       parallel write data wires).
      - low
-     - No cell of the same footprint drives harder, so it needs a new or resized cell and new wires. Tried:
-       the repair stage on routed wires (``make eco-route``) put 4 buffers on 4 nets; its detailed route read
-       810 violations 12 minutes into its first iteration and was stopped (runs c3 and c4: DRT-1231 twice, and
-       no convergence in 35 minutes). The net has 98.9 ps of setup slack.
-     - Run c5 sign-off ``electrical``; open, in the pending list.
+     - After routing, no cell of the same footprint drives harder, and the repair stage on routed wires
+       (``make eco-route``) did not converge in three runs (c3, c4, c5). The cause is at global route: there
+       the routed slew read within 1.21 times the estimate for 99% of pins, but up to 1.84 times on nets over
+       60 um. Each net over 60 um of up to 12 loads still estimated above 190 ps after the repair now gets the
+       next larger cell of its function and threshold voltage, or a BUFx2 midway (run c6: 264 resized, 2
+       buffered).
+     - Run c6 sign-off ``electrical``: 0 pins over, worst 235.3 ps at SS; ``u_ltf_est.n35270/B`` 183.6 ps in a
+       session on the final database: closed.
    * - V19
      - Utilization of run c5: 56.58% of the fixed outline, which does not round to the plan's 56% (run c3:
        56.19%).
      - low
-     - The 2,623 BUFx2 put on scan inputs for hold at FF (row V15) take 191.2 um2, more than the 182.3 um2 of
-       cell area that run c5 has over run c3 (14,260.1 against 14,077.8 um2). Not fixed:
-       a smaller margin than 18 ps trades it against the hold miss that run c4 had.
-     - Own utilization check on run c5's final database; open.
+     - The 2,623 BUFx2 put on scan inputs for hold at FF (row V15) took 191.2 um2. Against run c5's sign-off
+       at FF, the unbuffered scan inputs under 30 ps at global route moved by -8.5 ps at worst (run c4: -12.9
+       ps on one), so the margin is 15 ps instead of 18 ps: 308 buffers in run c6.
+     - Own utilization check on run c6's final database: 56.24%; hold at FF +1.46 ps in both modes at
+       sign-off (scan inputs +6.70 ps at worst): closed.
+   * - V20
+     - Setup at SS -2.41 ps in run c6 after the ECO's rounds of SLVT swaps, on one endpoint: ``evt_tready`` to
+       ``u_ctrl.evt_tdata[40]_reg/D``, every cell on the path SLVT already, the capture register on a leaf that
+       the port skew swaps (row V17) move earlier.
+     - medium
+     - The ECO stage swaps a register at the end of a path still failing to its SLVT twin (shorter setup
+       time, same footprint) when the guard step read at least 10 ps of hold at FF on its outputs and on its D
+       and SI; it acts only when at most 20 endpoints fail, none by more than 20 ps.
+     - Run c6: one register swapped, final stage +1.96 ps; sign-off setup +2.26 ps at SS and hold at FF +1.46
+       ps: closed.

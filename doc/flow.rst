@@ -67,12 +67,18 @@ Settings by stage
 - Hold: both corners loaded, a margin of 12 ps, ``func`` first and then ``shift``. Setup repair leaves the fixed
   slice registers at their size.
 - Routing: signals on M2 to M7, a layer adjustment of 0.25 and 0.4 on M2, setup repair on global-route
-  parasitics with a slew margin of 20 ps. Hold is repaired again on the global-route parasitics, both corners
+  parasitics with a slew margin of 20%. After that repair, each net over 60 um of up to 12 loads whose worst
+  load slew is still estimated above 190 ps gets the next larger cell of the same function and threshold
+  voltage, or a BUFx2 midway where there is none or the driver is a slice register: extraction put such
+  nets up to 1.84 times their global-route estimate (run c5: 217 ps estimated, 398 ps routed, on a write data
+  net running 87.7 um beside the parallel SRAM bus), where most nets read within 1.21 times. Hold is repaired again on the global-route parasitics, both corners
   loaded, margin 12 ps, ``func`` then ``shift``, and the new buffers are routed incrementally: in run c2 the
   global-route wires took hold at FF to -17.3 ps on the estimate macros' write data (50 ps hold time of the
-  macros), which the repair on placement wires had passed. In ``shift``, each scan input still under 18 ps
+  macros), which the repair on placement wires had passed. In ``shift``, each scan input still under 15 ps
   of hold at FF then gets a BUFx2 of its own: a scan input fed straight from a register on another leaf
-  has no cell to take a margin, and run c4 read +11.2 ps there and -1.7 ps once routed. Detailed routing
+  has no cell to take a margin, and run c4 read +11.2 ps there and -1.7 ps once routed. Run c5 used 18 ps
+  (2,623 buffers, and utilization over the plan); against its sign-off, unbuffered scan inputs moved by
+  -8.5 ps at worst, so run c6 uses 15 ps (308 buffers). Detailed routing
   then runs on 8 threads.
 - ECO: on the extracted routed design at SS, cells on failing setup paths and drivers over the slew limit take
   their SLVT twins, which have the same footprint, so no wire changes. A faster cell shortens hold paths too
@@ -83,7 +89,10 @@ Settings by stage
   swaps, because the ``aclk`` latency mixes the corners. Before those swaps, while the latest register on a
   port path stands more than 40.15 ps after the register mean at SS (the window is 5% of the period, 44.65
   ps), the lowest LVT buffer on its clock path takes its SLVT twin (run c5: five buffers, from +58.1 to +38.5
-  ps; the tree stage had moved those registers' leaves later for input paths on placement wires).
+  ps; the tree stage had moved those registers' leaves later for input paths on placement wires). After the
+  rounds of swaps, a register at the end of a path still failing takes its SLVT twin, with its shorter setup
+  time, when the guard step read at least 10 ps of hold at FF on its outputs and on its D and SI (run c6: one
+  register, -2.41 to +1.96 ps); the step acts only when at most 20 endpoints fail, none by more than 20 ps.
 - Slew on routed wires (``make eco-route``, not in the chain): ``repair_design`` on the extracted wires with
   the case on ``scan_en`` lifted, every other cell locked, and the wires of the touched nets and of the cells
   within 2 um of a new cell removed and routed again. On run c3 the detailed route stopped twice with
