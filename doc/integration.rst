@@ -3,9 +3,10 @@ Integration notes
 
 ``he_acq`` is a hard block with one instance on the chip. It is delivered as GDS, an abstract LEF, Liberty
 models at SS and FF, the final Verilog netlist with scan, its SPEF and SDC, the scan chain order and the slice
-script. These notes give what the chip top must provide and what it can rely on. The figures are from run c3 (the
-routed design whose views are committed in ``views/``, recorded in ``runs/closure_c3.rst``) and from its sign-off
-run. Release 1.0 (tag ``v1.0``) carries run c2's views and these notes as they stood for run c2.
+script. These notes give what the chip top must provide and what it can rely on. The figures are from run c6 (the
+routed design whose views are committed in ``views/``, recorded in ``runs/closure_c6.rst``) and from its sign-off
+run, which ended SIGNOFF PASS. Release 1.0 (tag ``v1.0``) carries run c2's views and these notes as they stood for
+run c2.
 
 Outline and macros
 ------------------
@@ -13,17 +14,18 @@ Outline and macros
 The die is 178.254 x 266.490 um and the core 176.094 x 264.330 um (3,261 sites by 979 rows), with a margin of
 1.08 um (four rows) on every side. The outline is fixed and does not follow the cell area. The origin of the
 abstract is the lower left corner of the die. Ten SRAM macros lie inside the core, all in their own halo, and
-none is seen by the top.
+none is seen by the top. The north estimate tier stands 2.16 um (eight rows) below the top of the core, so that
+the buffers of its clock pins have a strip of rows above it.
 
 ==========================================  =====================  ======  =============================
 instance                                    macro                  orient  lower left to upper right (um)
 ==========================================  =====================  ======  =============================
 ``u_fmt_detect.u_tone_sram.u_ram``          ``fakeram7_128x64``    MY      1.080 180.816 17.800 202.416
 ``u_stf_acorr.u_lag_sram.u_ram``            ``fakeram7_128x64``    MY      1.080 109.440 17.800 131.040
-``u_ltf_est.g_pair[0].g_half[0]``           ``fakeram_256x128``    MY      86.294 181.392 103.014 265.392
-``u_ltf_est.g_pair[0].g_half[1]``           ``fakeram_256x128``    R0      115.014 181.392 131.734 265.392
-``u_ltf_est.g_pair[1].g_half[0]``           ``fakeram_256x128``    MY      131.734 181.392 148.454 265.392
-``u_ltf_est.g_pair[1].g_half[1]``           ``fakeram_256x128``    R0      160.454 181.392 177.174 265.392
+``u_ltf_est.g_pair[0].g_half[0]``           ``fakeram_256x128``    MY      86.294 179.232 103.014 263.232
+``u_ltf_est.g_pair[0].g_half[1]``           ``fakeram_256x128``    R0      115.014 179.232 131.734 263.232
+``u_ltf_est.g_pair[1].g_half[0]``           ``fakeram_256x128``    MY      131.734 179.232 148.454 263.232
+``u_ltf_est.g_pair[1].g_half[1]``           ``fakeram_256x128``    R0      160.454 179.232 177.174 263.232
 ``u_ltf_est.g_pair[2].g_half[0]``           ``fakeram_256x128``    MY      86.294 1.104 103.014 85.104
 ``u_ltf_est.g_pair[2].g_half[1]``           ``fakeram_256x128``    R0      115.014 1.104 131.734 85.104
 ``u_ltf_est.g_pair[3].g_half[0]``           ``fakeram_256x128``    MY      131.734 1.104 148.454 85.104
@@ -77,11 +79,11 @@ port                dir     width  edge   layer  pin centres (um)
 ``s_axi_wvalid``    input   1      north  M5     x 83.388
 ``clk``             input   1      north  M5     x 84.012
 ``est_req``         input   1      east   M4     y 87.324
-``est_addr``        input   11     east   M4     y 87.756 to 92.268
-``est_data``        output  128    east   M4     y 92.700 to 149.580
-``evt_tvalid``      output  1      east   M4     y 150.060
-``evt_tready``      input   1      east   M4     y 150.492
-``evt_tdata``       output  64     east   M4     y 150.924 to 179.148
+``est_addr``        input   11     east   M4     y 87.756 to 92.124
+``est_data``        output  128    east   M4     y 92.556 to 148.140
+``evt_tvalid``      output  1      east   M4     y 148.572
+``evt_tready``      input   1      east   M4     y 149.004
+``evt_tdata``       output  64     east   M4     y 149.436 to 177.036
 ``VSS``             inout   1      top    M9     x 4.080 to 172.080, 15 straps
 ``VDD``             inout   1      top    M9     x 7.680 to 175.680, 15 straps
 ==================  ======  =====  =====  =====  ===========================
@@ -111,25 +113,24 @@ the Liberty models):
 ==============================================  ================  ================
 figure                                          SS                FF
 ==============================================  ================  ================
-``clk`` registers, earliest to latest           311.6 to 417.3    197.3 to 260.1
-``clk`` skew                                    105.7             62.8
-``aclk`` registers, earliest to latest          331.4 to 350.2    189.0 to 201.1
-``aclk`` skew                                   18.8              12.1
-Liberty clock tree path, min to max (rise)      213.9 to 402.5    136.8 to 256.0
-mean ``clk`` arrival at the port registers      343.2             216.4
-mean ``aclk`` arrival at the port registers     310.6             183.8
+``clk`` registers, earliest to latest           314.8 to 404.7    196.3 to 256.2
+``clk`` skew                                    89.9              59.9
+``aclk`` registers, earliest to latest          325.8 to 340.7    186.9 to 196.2
+``aclk`` skew                                   14.9              9.3
+Liberty clock tree path, min to max (rise)      226.0 to 390.9    146.9 to 252.1
+mean ``clk`` arrival at the port registers      342.3             214.5
+mean ``aclk`` arrival at the port registers     305.9             181.0
 ==============================================  ================  ================
 
 Times are in ps. The first four rows include a BUFx4 driving the clock pin, as the sign-off constraints
 model it. The Liberty models and the last two rows do not, because the top's own tree drives the pin.
 
-The top must balance its tree to the block's clock pin by the mean arrival at the port registers: 343.2 ps at
-SS and 216.4 ps at FF from the pin to the registers. The Liberty models carry the clock tree path as
+The top must balance its tree to the block's clock pin by the mean arrival at the port registers: 342.3 ps at
+SS and 214.5 ps at FF from the pin to the registers. The Liberty models carry the clock tree path as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, and a top that balances by those instead
-balances to the latest register (402.5 ps at SS), 59 ps after the port registers. The sign-off reads the
-port registers within 34.4 ps of the mean, against a window of 44.65 ps. Clock power on the workload at TT
-is 8.55 mW. The earliest register at SS, ``u_smp_front.pipe_q[5]_reg`` at 311.6 ps, is alone on a leaf
-buffer of its own and 19 ps ahead of the next; it puts the skew over the plan's 100 ps (see the open items).
+balances to the latest register (390.9 ps at SS), 49 ps after the port registers. The sign-off reads the
+port registers within 42.1 ps of the mean at SS, 32.1 ps at TT and 29.2 ps at FF, against a window of
+44.65 ps. The worst clock slew at a register clock pin is 30.6 ps at TT.
 
 Resets and power-on
 -------------------
@@ -188,15 +189,16 @@ over the whole block.
 The block's static IR drop is judged with 24 feed points a rail on its M9 straps, on a 48 um by 50 um array
 centred on the core that stands for the chip's contacts to the block: VDD at x = 19.68, 67.68, 115.68 and
 163.68 um, VSS 3.6 um west of each, at y = 8.245 to 258.245 um every 50 um, so that no point of the core lies
-more than about 25 um from a feed column or row. With that array, on the workload at TT, the drop in run c3 is 2.66% on
-VDD (18.6 mV, worst at the lag SRAM on the west edge) and 2.04% on VSS (14.3 mV); the grid is run c2's, and
-run c2's maps (2.67% and 2.03%) are ``doc/ir_c2_VDD.png`` and ``doc/ir_c2_VSS.png``. The chip's own drop down to these points adds to the
-block's, so the chip's share is what remains of the 3% per rail.
+more than about 25 um from a feed column or row. With that array, on the workload at TT, the drop in run c6 is
+2.68% on VDD (18.7 mV, worst at the lag SRAM on the west edge) and 2.29% on VSS (16 mV). The chip's own drop
+down to these points adds to the block's, so the chip's share is what remains of the 3% per rail.
 
-Power on the workload run at TT and 1.12 GHz is 70.0 mW: 42.0 mW in the macros, 8.5 mW in the clock tree,
-9.7 mW sequential, 9.7 mW combinational and 1.5 mW leakage. The macro figure uses 1.2 mW per 256x128 and
-0.5 mW per 128x64 macro, because the fakeram views carry no power, so it is an estimate. Leakage at SS is about
-seven times that at TT.
+The static drop maps ``doc/ir_c2_VDD.png`` and ``doc/ir_c2_VSS.png`` are run c2's pictures (2.67% and 2.03%).
+Run c2 was built on the same grid, with its north estimate tier still flush with the top of the core.
+
+Power on the workload run at TT and 1.12 GHz is 70.26 mW: 42.05 mW in the macros, 8.78 mW in the clock tree,
+9.70 mW sequential, 9.74 mW combinational and 1.49 mW leakage. The macro figure uses 1.2 mW per 256x128 and
+0.5 mW per 128x64 macro, because the fakeram views carry no power, so it is an estimate.
 
 Timing corners
 --------------
@@ -236,30 +238,30 @@ shortest clock-to-output less the mean arrival for an output. Times are in ps.
 ======================  ===  =====  ======  ======  ========  ============================  =====  =====
 interface               dir  ports  budget  corner  mean clk  Liberty                       setup  hold
 ======================  ===  =====  ======  ======  ========  ============================  =====  =====
-samples                 in   49     360     SS      343.2     setup -66.7                   256.5  76.0
-samples                 in   49     360     FF      216.4     setup -62.2                   378.8  47.8
-tones                   in   86     400     SS      343.2     setup -156.2                  306.0  117.0
-tones                   in   86     400     FF      216.4     setup -115.8                  392.4  64.7
-tones                   out  4      400     SS      343.2     clk to out 646.9              189.3  144.5
-tones                   out  4      400     FF      216.4     clk to out 365.0              344.4  79.2
-estimate port           in   12     445     SS      343.2     setup -141.6                  246.4  118.5
-estimate port           in   12     445     FF      216.4     setup -113.4                  345.0  59.9
-estimate port           out  128    445     SS      343.2     clk to out 578.0              213.2  159.9
-estimate port           out  128    445     FF      216.4     clk to out 335.6              328.8  82.8
-events                  in   1      400     SS      343.2     setup 27.5                    122.3  134.4
-events                  in   1      400     FF      216.4     setup 20.1                    256.5  82.4
-events                  out  65     400     SS      343.2     clk to out 688.5              147.7  177.9
-events                  out  65     400     FF      216.4     clk to out 387.8              321.6  96.0
-AXI4-Lite               in   66     890     SS      310.6     no arc
-AXI4-Lite               in   66     890     FF      183.8     no arc
-AXI4-Lite               out  41     890     SS      310.6     no arc
-AXI4-Lite               out  41     890     FF      183.8     no arc
-reset and clock enable  in   2      446     SS      343.2     setup -154.9                  258.7  141.4
-reset and clock enable  in   2      446     FF      216.4     setup -116.5                  347.1  70.8
-scan                    in   13     446     SS      343.2     setup -155.5 (3 without arc)  259.3  74.4
-scan                    in   13     446     FF      216.4     setup -106.5 (3 without arc)  337.1  45.8
-scan                    out  12     446     SS      343.2     no arc
-scan                    out  12     446     FF      216.4     no arc
+samples                 in   49     360     SS      342.3     setup -12.4                   203.1  84.3
+samples                 in   49     360     FF      214.5     setup -27.3                   345.8  53.8
+tones                   in   86     400     SS      342.3     setup -157.1                  307.8  111.1
+tones                   in   86     400     FF      214.5     setup -112.4                  390.9  57.9
+tones                   out  4      400     SS      342.3     clk to out 611.7              223.6  143.2
+tones                   out  4      400     FF      214.5     clk to out 343.2              364.3  79.0
+estimate port           in   12     445     SS      342.3     setup -165.6                  271.3  89.8
+estimate port           in   12     445     FF      214.5     setup -124.0                  357.5  48.2
+estimate port           out  128    445     SS      342.3     clk to out 590.6              199.7  162.4
+estimate port           out  128    445     FF      214.5     clk to out 338.1              324.4  83.4
+events                  in   1      400     SS      342.3     setup 46.4                    104.3  139.2
+events                  in   1      400     FF      214.5     setup 30.2                    248.3  81.5
+events                  out  65     400     SS      342.3     clk to out 625.3              210.0  172.0
+events                  out  65     400     FF      214.5     clk to out 363.9              343.6  90.5
+AXI4-Lite               in   66     890     SS      305.9     no arc
+AXI4-Lite               in   66     890     FF      181.0     no arc
+AXI4-Lite               out  41     890     SS      305.9     no arc
+AXI4-Lite               out  41     890     FF      181.0     no arc
+reset and clock enable  in   2      446     SS      342.3     setup -167.2                  271.9  123.7
+reset and clock enable  in   2      446     FF      214.5     setup -120.9                  353.4  64.0
+scan                    in   13     446     SS      342.3     setup -155.4 (3 without arc)  260.1  70.8
+scan                    in   13     446     FF      214.5     setup -98.7 (3 without arc)   331.2  44.6
+scan                    out  12     446     SS      342.3     no arc
+scan                    out  12     446     FF      214.5     no arc
 ======================  ===  =====  ======  ======  ========  ============================  =====  =====
 
 The AXI4-Lite ports, ``scan_out`` and ``scan_en`` have no arcs in the models. ``scan_out`` and ``scan_en`` are
@@ -276,7 +278,7 @@ The script takes ``LANES`` and the core outline from the flow settings and finds
 run of the block at another lane count (``make LANES=N place`` and the back end after it) keeps the same
 column structure. The script writes the scripted places of every register, and ``make check-slice`` holds the
 placed or final database to them: every scripted register must lie within one site of its place. On the
-released design all 4,956 do. The chip top sees only the hard block and must not move cells inside it.
+final database of run c6 all 4,956 do. The chip top sees only the hard block and must not move cells inside it.
 
 Views
 -----
@@ -307,15 +309,11 @@ Figures that rest on the fakeram macros' single timing view, and the macro power
 Open items
 ----------
 
-- Three inputs of the step gate clones' test enable buffers reach 350.2, 342.9 and 333.8 ps at SS against the
-  320 ps slew limit (352.3 ps and a fourth pin at FF), at the far end of a ``scan_en`` net of 38.7 fF of wire.
-  The net is constant in both modes.
-- Clock skew on ``clk`` at SS is 105.7 ps against the plan's 100 ps, from one register on a leaf buffer of its
-  own (311.6 ps); without it the registers spread from 330.6 to 417.3 ps. Port skew is within its window.
-- The SRAM clock pins of ``u_ltf_est.g_pair[1]`` read 137.2 and 89.8 ps of slew at TT; sign-off judges
-  register clock pins only (every one under 28.2 ps), and the SRAMs' timing views carry no slew dependence.
+- Sign-off judges the clock slew of register clock pins only, and the SRAMs' timing views carry no slew
+  dependence. The SRAM clock pins were last read in run c5, whose clock tree run c6 keeps, at 19.2 to 21.2 ps
+  at TT.
 - The AXI4-Lite interface has no arcs in the timing models: the top times it flat, from the netlist and the
   SPEF.
-- Setup at SS is met by 2.90 ps, and hold by 1.55 ps at FF in both modes, with the block's own constraints.
+- Setup at SS is met by 2.26 ps, and hold by 1.46 ps at FF in both modes, with the block's own constraints.
   Flat timing at the chip top may read hold a few ps worse than the block alone.
 - Timing and power through the fakeram macros rest on their single typical view, so they are estimates.

@@ -112,8 +112,9 @@ applicable. The sign-off command took 1,468 s. Figures from its report:
 
 Own checks on the same build: floorplan, slice (4,956 of 4,956), utilization (56.24%, which rounds to 56%),
 SLVT share (4.97% of cells), clock skew (SS 89.9 ps on ``clk``, 314.8 to 404.7 ps; ``aclk`` 14.9 ps; FF 59.9
-ps), the reset simulation, the scan shift simulation and its run on a broken chain, and the self-test:
-OWN_CHECKS_PLACEHOLDER
+ps), the reset simulation (13 of 13 outputs known on the RTL and the final netlist), the scan shift simulation
+(12 chains, 2,405 bits, 0 wrong) and its run on a broken chain, and the self-test all passed. ``make signoff``
+took 2,337 s: 1,468 s for the sign-off command and 869 s for the own checks.
 
 ``make signoff`` ran on the build already made, not from a clean checkout: its build step found nothing to do.
 

@@ -133,14 +133,13 @@ with an empty HOME, it took 921 s and passed 10 of 10 steps.
 
     make signoff
 
-It builds every result from the committed files (the back end after placement takes about three hours, 111
-minutes of it in detailed routing on 8 threads), runs `signoff run signoff/he_acq.toml` in full, and then the
+It builds every result from the committed files (the back end after placement takes about three hours, about
+100 minutes of it in detailed routing on 8 threads), runs `signoff run signoff/he_acq.toml` in full, and then the
 own checks on the final database: floorplan, slice, utilization, SLVT share, clock skew and insertion at SS and
 FF, the reset simulation on the RTL and the final netlist, the scan shift simulation through every chain and
 its run on a broken chain, and the self-test. It prints each step's time and result; the step `signoff`
 counts as passed when the command exits 0, which it does for SIGNOFF OPEN too, so the verdict is its last
-line. On run c5's build (commit `e6639e6` with the pending list of the run record), with the build already made,
-it took 2,299 s: 1,426 s for the sign-off run, which ended SIGNOFF OPEN (28 checks passed, `electrical` open),
-and 873 s for the own checks, of which `utilization` failed (56.58%) and the other nine passed. The hand-off views are in
-`build/flow/views/` (`he_acq.lef`, `he_acq_SS.lib`, `he_acq_FF.lib`, `he_acq.v`, `he_acq.spef`, `he_acq.sdc`) and
+line. On run c6's build (commit `85fca59`, the pending list empty), with the build already made, it took 2,337 s:
+1,468 s for the sign-off run, which ended SIGNOFF PASS (29 checks passed), and 869 s for the nine own checks, which
+all passed. The hand-off views are in `build/flow/views/` (`he_acq.lef`, `he_acq_SS.lib`, `he_acq_FF.lib`, `he_acq.v`, `he_acq.spef`, `he_acq.sdc`) and
 the GDS is `build/flow/8_final.gds`.
