@@ -7,8 +7,9 @@ smoothed 2x2 channel estimates that the equalizer reads. It is one flat block on
 aimed at 1.12 GHz (893 ps) at the SS corner with 5% OCV.
 
 **Run c6 is signed off**: `make signoff` on it ends **SIGNOFF PASS** (29 checks passed; frozen, antenna,
-levels, faults and record not applicable), and every own check passes. Its views are in `views/`; the release
-of run c6 is described in `doc/release_2.0.rst`. Release 1.0 (tag `v1.0`) is the routed design of run c2 in
+levels, faults and record not applicable), and every own check passes. Its views are in `views/`. Release 2.0 (tag
+`v2.0`) is run c6, and its release run (`signoff run --release`) also ended SIGNOFF PASS; its notes are
+`doc/release_2.0.rst`. Release 1.0 (tag `v1.0`) is the routed design of run c2 in
 the fixed outline, which was not signed off; its notes are `doc/release_1.0.rst`. Run c6 closed run c5's two
 misses at their causes: the slew miss (348.3 ps against 320 ps at SS on one pin) at global route, and the
 utilization miss (56.58%) by a scan input hold margin set from run c5's own sign-off.
