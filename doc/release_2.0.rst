@@ -25,7 +25,8 @@ The ``make signoff`` run took 2,337 s: 1,468 s for ``signoff run`` and 869 s for
 
 ``make signoff`` was run on the build already made, not from a clean checkout: its build step found nothing to
 do. A whole build from a clean checkout takes about three and a half hours and was not repeated for the
-release.
+release. CI (``make ci``) passed from a clean clone of ``9da3cc3``, the release commit before this line and the
+README's CI line were written, with an empty HOME, in 758 s.
 
 Targets
 -------
