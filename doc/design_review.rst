@@ -217,7 +217,7 @@ run c5, and row V20 in run c6.
      - None needed: run b2's sign-off timed every scan input in ``shift``.
      - Run c2's sign-off at SS: the SI pins of all 14,335 scan flops are timed endpoints in both modes, and all
        14,335 flops are ``clk`` sinks in ``shift`` (30,267 timed endpoints in ``shift``, 30,255 in ``func``):
-       closed.
+       closed. Run c6's sign-off at SS reads the same counts (14,335 SI endpoints in each mode).
    * - V10
      - Clock slew at TT 85.9 ps against 60 ps on 10 SRAM capture registers of two estimate macros: the placer
        put them at the south tier's west edge, next to their read data pins and scan neighbours, and the
