@@ -47,7 +47,15 @@ proc protect_cells {} {
 
 # The slice registers are fixed in place, so repair must not give them a wider size. They are not made
 # dont_touch, because the resizer then refuses to buffer any net that one of them loads (RSZ-3006), so each
-# keeps the cell it had before the repair.
+# keeps the cell it had before the repair, or a twin of it in another threshold voltage: the same function
+# and the same width, so its place is unchanged. Run c7 at global route lost its repair (+0.06 to -37.3 ps)
+# when a correlator sum register that the repair had swapped to SLVT was given back its LVT cell.
+proc vt_twins {a b} {
+    set pattern {^(.*)_ASAP7_75t_(L|SL|R)$}
+    if {![regexp $pattern [$a getName] -> base_a] || ![regexp $pattern [$b getName] -> base_b]} { return 0 }
+    return [expr {$base_a eq $base_b && [$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight]}]
+}
+
 proc protect_slices {{value 1}} {
     global slice_masters
     if {$value} {
@@ -60,16 +68,21 @@ proc protect_slices {{value 1}} {
         return
     }
     set restored 0
+    set twins 0
     set block [ord::get_db_block]
     dict for {name master} $slice_masters {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { error "protect_slices: slice register $name removed" }
-        if {[$inst getMaster] ne $master} {
+        set current [$inst getMaster]
+        if {$current eq $master} continue
+        if {[vt_twins $current $master]} {
+            incr twins
+        } else {
             $inst swapMaster $master
             incr restored
         }
     }
-    puts "slices: $restored slice registers given back their cells"
+    puts "slices: $restored slice registers given back their cells, $twins kept on a twin of another VT"
 }
 
 # CONSTRAINTS

@@ -32,7 +32,8 @@ lap eco_extraction
 # REPAIR IN PLACE
 # Cells on failing setup paths and drivers of nets over the slew limit take the SLVT flavour of the same
 # cell, which has the same footprint and pins, so no cell moves and no wire changes; the layout needs only a
-# new GDS. Slice registers and the clock tree keep their cells.
+# new GDS. The clock tree keeps its cells. A slice register may take its twin too, since its place does not
+# change; the slice check reads the places on the final database.
 # A faster cell shortens the hold paths through it as well. In a trial on run c2's global-route database,
 # 548 swaps took hold at SS from +14.0 to -16.5 ps. A cell is therefore swapped only if the guard step found
 # none of its outputs within 20 ps of a hold miss at FF, and none is within hold_guard at SS here.
@@ -59,7 +60,7 @@ proc slvt_twin {cell} {
     set inst [sta::sta_to_db_inst $cell]
     set name [[$inst getMaster] getName]
     if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} { return "" }
-    if {[$inst isDoNotTouch] || [$inst getPlacementStatus] eq "FIRM"} { return "" }
+    if {[$inst isDoNotTouch]} { return "" }
     if {[regexp {^(BUF|INV|CKINV)} $name] && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"} { return "" }
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
         set slack [get_property $pin slack_min]
@@ -200,8 +201,8 @@ if {[llength $failing] > $endpoint_limit || ([llength $failing] \
         set reason ""
         if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
             set reason "not LVT"
-        } elseif {[$inst isDoNotTouch] || [$inst getPlacementStatus] eq "FIRM"} {
-            set reason "a slice register"
+        } elseif {[$inst isDoNotTouch]} {
+            set reason "dont_touch"
         } elseif {[dict exists $guarded $name]} {
             foreach value [dict get $guarded $name] {
                 if {$value ne "-" && $value < $endpoint_guard} { set reason "hold at FF $value ps" }

@@ -76,7 +76,11 @@ synth -top $design -noabc -run fine:check
 opt -purge
 
 # REGISTER NAMES
+# The order of the wires that splitnets leaves in a module differs from run to run (the wire sets are the
+# same), and later passes name and map cells in that order, so two syntheses of the same RTL gave different
+# netlists. sort puts every module's objects in name order after each splitnets, and the netlist repeats.
 splitnets
+sort
 yosys rename -wire -suffix _reg t:\$_*DFF*
 setattr -unset keep w:*
 setattr -unset keep t:\$_*DFF*
@@ -111,6 +115,7 @@ setattr -mod -unset keep_hierarchy *
 flatten
 opt_clean -purge
 splitnets
+sort
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$buffer_cell
 

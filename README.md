@@ -109,7 +109,7 @@ Open or listed:
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the Tcl flow on Yosys and OpenROAD, with the block's setup, floorplan, slice and clock files |
 | `signoff/` | sign-off configuration and the pending list |
-| `views/` | the hand-off LEF, Liberty at SS and FF and SDC of run c5, written by `make views-commit` |
+| `views/` | the hand-off LEF, Liberty at SS and FF and SDC of run c6, written by `make views-commit` |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
