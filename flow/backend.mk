@@ -10,7 +10,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 scan: $(FLOW)/4_scan.odb
 cts: $(FLOW)/5_cts.odb
 route: $(FLOW)/7_route.odb
-eco: $(FLOW)/7_eco.odb
+eco: $(FLOW)/7_eco_hold.odb
 final: $(FLOW)/8_final.odb
 gds: $(FLOW)/8_final.gds
 views: $(VIEWS)/he_acq_SS.lib $(VIEWS)/he_acq_FF.lib
@@ -66,6 +66,12 @@ $(FLOW)/7_eco.odb: $(FLOW)/7_route.odb $(FLOW)/7_route.spef $(FLOW)/reports/7_ec
 	        grep -E "^eco_guard|Error"; \
 	done
 
+# Hold on the scan inputs at SS, in a session that reads the SDC after the parasitics, as the sign-off does:
+# the lowest LVT buffers on the clock paths of the chains' first registers take their SLVT twins.
+$(FLOW)/7_eco_hold.odb: $(FLOW)/7_eco.odb $(FLOW)/7_route.spef $(FLOW)/reports/7_eco.hold_guard.txt \
+	    flow/eco_hold.tcl flow/he_acq/clock_procs.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(FLOW)/logs/7_eco_hold.log | grep -E "^eco_hold|^time|Error"
+
 # REPAIR ON ROUTED WIRES (not in the chain)
 # What the swaps leave, setup at SS, hold at FF on scan inputs and slew, gets new or resized cells, and the
 # touched nets are routed again. On run c3 the router stopped twice here with DRT-1231 (no access point on
@@ -79,7 +85,7 @@ $(FLOW)/7_fix.odb: $(FLOW)/7_eco.odb $(FLOW)/7_route.spef flow/eco_route.tcl flo
 	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW)/logs/7_fix.log | grep -E "^eco_route|DRT-0199|^time|Error"
 
 # FINAL DATABASE
-$(FLOW)/8_final.odb $(FLOW)/8_final.def $(FLOW)/8_final.v $(FLOW)/8_final.spef &: $(FLOW)/7_eco.odb flow/final.tcl
+$(FLOW)/8_final.odb $(FLOW)/8_final.def $(FLOW)/8_final.v $(FLOW)/8_final.spef &: $(FLOW)/7_eco_hold.odb flow/final.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW)/logs/8_final.log | grep -E "^time|worst slack|tns|LVT|Design area|Error"
 
 # GDS
