@@ -8,7 +8,7 @@ the specification, and rows U1 and U2 came from the checks of the first routed r
 misses of the first routed run's sign-off, by class, and the last column names the run that closed each or
 what still stands. Rows V10 and V11 are the two misses of run c2's sign-off, rows V12 and V13 were
 found in run c3, rows V14 and V15 in run c4, row V16 in run c4's record afterwards, rows V17 to V19 in
-run c5, and row V20 in run c6.
+run c5, row V20 in run c6, rows V21 and V22 in the first clean build (run c7a), and row V23 in run c7.
 
 .. list-table::
    :header-rows: 1
@@ -336,3 +336,40 @@ run c5, and row V20 in run c6.
        and SI; it acts only when at most 20 endpoints fail, none by more than 20 ps.
      - Run c6: one register swapped, final stage +1.96 ps; sign-off setup +2.26 ps at SS and hold at FF +1.46
        ps: closed.
+   * - V21
+     - Synthesis did not repeat. A clean checkout of run c6's flow synthesized a netlist other than run c6's
+       (runs c2 to c6 had all reused one synthesis), and it and four syntheses of that commit in scratch checkouts
+       gave five netlists, with the same cell counts: placement and everything after it then differed.
+     - medium
+     - The design dumped after each command of the synthesis script first differed after ``splitnets``; the
+       sorted dumps were equal, so only the order of the wires differed, and later passes name and map cells
+       in that order. ``YOSYS_MAX_THREADS=1`` did not change it. Each ``splitnets`` is now followed by
+       ``sort``.
+     - Two syntheses in two checkouts with ``sort`` gave the same netlist, and so did the clean build of run
+       c7 and a third synthesis in another checkout: closed.
+   * - V22
+     - Setup at SS at global route in run c7a: the repair ended at +0.06 ps, and the report after it read
+       -37.3 ps, from ``u_ltf_xcorr.g_chain[1].g_quad[0].sum_q[12]_reg`` (117.5 ps clock to output, 10.5 fF)
+       to ``g_group[0].group_q_q[12]_reg/D``.
+     - high
+     - The repair had swapped that slice register to its SLVT twin, and the flow then gave every slice
+       register whose cell had changed its cell back. A twin in another threshold voltage has the same
+       function, width and height, so the register keeps its place; such twins are now kept, and only other
+       cells are given back. The ECO stage's SLVT swaps may take slice registers too.
+     - Run c7 at global route: one slice register kept on its twin, one given back; -10.01 ps after the
+       repair (TNS -68.5 ps), and +5.88 ps at SS in the final stage: closed.
+   * - V23
+     - Hold at SS -3.30 ps in ``func`` (-4.80 ps in ``shift``, -2.83 ps at FF) in run c7's sign-off, from
+       ``scan_in[7]`` to the SI pin of its chain's first register, ``u_ltf_est.u_capture.g_pilot[8].index_q[9]_reg``,
+       where the ECO stage had read +7.2 ps for the worst hold of the design.
+     - high
+     - The port budgets count from the register nearest the mean clock arrival, which the SDC chooses when it
+       is read; the sign-off reads its parasitics first, the flow's sessions read the SDC first. A session
+       reading the SPEF first read -3.30 ps there, as the sign-off did. A new stage after the ECO, in such a
+       session, takes the first registers' capture clocks earlier by SLVT twins of the buffers below their
+       clock gates and of the gates (no wire change), while a scan input reads under 25 ps at SS.
+     - Run c7, stage ``7_eco_hold``: 9 cells, ``scan_in[7]`` +9.4 ps, ``scan_in[8]`` +16.5 ps, ``scan_in[3]``
+       +21.7 ps, ``scan_in[4]`` +32.9 ps at SS. Run c7's sign-off: that path +9.69 ps at SS in ``func`` and
+       +1.03 ps at FF in ``shift``, SIGNOFF PASS: closed. Left open: the earlier stages still read the SDC
+       first, and in ``shift`` even a session reading the SPEF first read otherwise than the sign-off, which
+       is not explained.

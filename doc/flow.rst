@@ -20,6 +20,7 @@ routed hold    ``flow/route_hold.tcl``          hold repair on global-route wire
 detail route   ``flow/detail_route.tcl``        ``7_route.odb``, router violations
 ECO guard      ``flow/eco_guard.tcl``           extraction, hold at FF, cells kept for hold: ``7_route.spef``
 ECO            ``flow/eco.tcl``                 SLVT twins on failing paths and slew drivers: ``7_eco.odb``
+scan hold      ``flow/eco_hold.tcl``            SLVT clock cells for the chains' first registers: ``7_eco_hold.odb``
 final          ``flow/final.tcl``               fill, ``8_final.odb``, DEF, netlist, SDC, SPEF
 GDS            ``flow/backend.mk``              ``8_final.gds`` by KLayout from the DEF
 views          ``flow/views.tcl``               LEF, Liberty at SS and FF (one session each), netlist, SPEF, SDC
@@ -39,7 +40,9 @@ Settings by stage
 
 - Synthesis: LVT cells at SS, every flip-flop a scan flip-flop (SDFH) with SE on ``scan_en``, Kogge-Stone
   carry chains, ABC mapped for delay at 893 ps. ``DFFHQx4`` is not used because it has no scan twin. The clock
-  gate wrapper is replaced by one ICG cell.
+  gate wrapper is replaced by one ICG cell. Each ``splitnets`` is followed by ``sort``: the order of the
+  wires it leaves differs from run to run, later passes name and map cells in that order, and five
+  syntheses of one commit gave five netlists; with ``sort``, syntheses in different checkouts are identical.
 - Constraints: the functional SDC holds ``scan_en`` at 0. The flow lifts that and adds a setup-only false path
   from ``scan_en``, so that its buffer tree and shift-mode hold are still repaired, while its setup belongs to
   the 5 ns shift mode.
@@ -65,7 +68,10 @@ Settings by stage
   net above more than a quarter of the registers. The SDC is read
   again with ``::clock_tree_built`` set, so the port budgets count from the built tree.
 - Hold: both corners loaded, a margin of 12 ps, ``func`` first and then ``shift``. Setup repair leaves the fixed
-  slice registers at their size.
+  slice registers at their size: after each repair a slice register on another cell goes back to its own,
+  unless the new cell is its twin in another threshold voltage, of the same function, width and height, so
+  that its place is unchanged (in a clean build of run c6's flow, giving back one SLVT correlator sum register
+  took setup at global route from +0.06 to -37.3 ps).
 - Routing: signals on M2 to M7, a layer adjustment of 0.25 and 0.4 on M2, setup repair on global-route
   parasitics with a slew margin of 20%. After that repair, each net over 60 um of up to 12 loads whose worst
   load slew is still estimated above 190 ps gets the next larger cell of the same function and threshold
@@ -81,7 +87,7 @@ Settings by stage
   -8.5 ps at worst, so run c6 uses 15 ps (308 buffers). Detailed routing
   then runs on 8 threads.
 - ECO: on the extracted routed design at SS, cells on failing setup paths and drivers over the slew limit take
-  their SLVT twins, which have the same footprint, so no wire changes. A faster cell shortens hold paths too
+  their SLVT twins, which have the same footprint, so no wire changes; slice registers among them too. A faster cell shortens hold paths too
   (in a trial at SS on run c2's global-route database, 548 swaps took hold from +14.0 to -16.5 ps), so a guard
   step at FF first lists every cell with an output within 20 ps of a hold miss, and those are not swapped. The
   guard and the reports after the ECO hold FF alone, one mode a session: with SS and FF in one session the
@@ -93,6 +99,13 @@ Settings by stage
   rounds of swaps, a register at the end of a path still failing takes its SLVT twin, with its shorter setup
   time, when the guard step read at least 10 ps of hold at FF on its outputs and on its D and SI (run c6: one
   register, -2.41 to +1.96 ps); the step acts only when at most 20 endpoints fail, none by more than 20 ps.
+- Scan input hold: a session of its own reads the SPEF and only then the SDC, since the SDC chooses the
+  register from which the port budgets count when it is read, and the sign-off chooses it with its
+  parasitics loaded; the stages before read the SDC first (run c7's ECO stage read +7.2 ps for the worst
+  hold at SS, where the sign-off read -3.30 ps from ``scan_in[7]``). While a scan input's path reads under
+  25 ps at SS, the lowest LVT buffer below its first register's clock gate, or the gate, takes its SLVT twin,
+  if it drives at most 128 registers, each keeps 20 ps of setup, and every path from them to a register
+  elsewhere keeps 20 ps of hold at SS (run c7: 9 cells; ``scan_in[7]`` -3.3 to +9.4 ps at SS).
 - Slew on routed wires (``make eco-route``, not in the chain): ``repair_design`` on the extracted wires with
   the case on ``scan_en`` lifted, every other cell locked, and the wires of the touched nets and of the cells
   within 2 um of a new cell removed and routed again. On run c3 the detailed route stopped twice with

@@ -3,10 +3,10 @@ Integration notes
 
 ``he_acq`` is a hard block with one instance on the chip. It is delivered as GDS, an abstract LEF, Liberty
 models at SS and FF, the final Verilog netlist with scan, its SPEF and SDC, the scan chain order and the slice
-script. These notes give what the chip top must provide and what it can rely on. The figures are from run c6 (the
-routed design whose views are committed in ``views/``, recorded in ``runs/closure_c6.rst``) and from its sign-off
-run, which ended SIGNOFF PASS. Release 1.0 (tag ``v1.0``) carries run c2's views and these notes as they stood for
-run c2.
+script. These notes give what the chip top must provide and what it can rely on. The figures are from run c7 (the
+routed design whose views are committed in ``views/``, recorded in ``runs/closure_c7.rst``) and from its sign-off
+run, which ended SIGNOFF PASS. Release 2.0 (tag ``v2.0``) carries run c6's views and these notes as they stood
+for run c6, and release 1.0 (tag ``v1.0``) run c2's.
 
 Outline and macros
 ------------------
@@ -113,24 +113,24 @@ the Liberty models):
 ==============================================  ================  ================
 figure                                          SS                FF
 ==============================================  ================  ================
-``clk`` registers, earliest to latest           314.8 to 404.7    196.3 to 256.2
-``clk`` skew                                    89.9              59.9
-``aclk`` registers, earliest to latest          325.8 to 340.7    186.9 to 196.2
-``aclk`` skew                                   14.9              9.3
-Liberty clock tree path, min to max (rise)      226.0 to 390.9    146.9 to 252.1
-mean ``clk`` arrival at the port registers      342.3             214.5
-mean ``aclk`` arrival at the port registers     305.9             181.0
+``clk`` registers, earliest to latest           311.7 to 387.1    189.9 to 252.1
+``clk`` skew                                    75.4              62.3
+``aclk`` registers, earliest to latest          320.7 to 338.2    184.2 to 194.1
+``aclk`` skew                                   17.5              9.9
+Liberty clock tree path, min to max (rise)      222.4 to 373.8    143.1 to 249.5
+mean ``clk`` arrival at the port registers      329.6             204.9
+mean ``aclk`` arrival at the port registers     306.6             179.7
 ==============================================  ================  ================
 
 Times are in ps. The first four rows include a BUFx4 driving the clock pin, as the sign-off constraints
 model it. The Liberty models and the last two rows do not, because the top's own tree drives the pin.
 
-The top must balance its tree to the block's clock pin by the mean arrival at the port registers: 342.3 ps at
-SS and 214.5 ps at FF from the pin to the registers. The Liberty models carry the clock tree path as
+The top must balance its tree to the block's clock pin by the mean arrival at the port registers: 329.6 ps at
+SS and 204.9 ps at FF from the pin to the registers. The Liberty models carry the clock tree path as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, and a top that balances by those instead
-balances to the latest register (390.9 ps at SS), 49 ps after the port registers. The sign-off reads the
-port registers within 42.1 ps of the mean at SS, 32.1 ps at TT and 29.2 ps at FF, against a window of
-44.65 ps. The worst clock slew at a register clock pin is 30.6 ps at TT.
+balances to the latest register (373.8 ps at SS), 44 ps after the port registers. The sign-off reads the
+port registers within 37.8 ps of the mean at SS, 29.2 ps at TT and 25.1 ps at FF, against a window of
+44.65 ps. The worst clock slew at a register clock pin is 24.9 ps at TT.
 
 Resets and power-on
 -------------------
@@ -189,8 +189,8 @@ over the whole block.
 The block's static IR drop is judged with 24 feed points a rail on its M9 straps, on a 48 um by 50 um array
 centred on the core that stands for the chip's contacts to the block: VDD at x = 19.68, 67.68, 115.68 and
 163.68 um, VSS 3.6 um west of each, at y = 8.245 to 258.245 um every 50 um, so that no point of the core lies
-more than about 25 um from a feed column or row. With that array, on the workload at TT, the drop in run c6 is
-2.68% on VDD (18.7 mV, worst at the lag SRAM on the west edge) and 2.29% on VSS (16 mV). The chip's own drop
+more than about 25 um from a feed column or row. With that array, on the workload at TT, the drop in run c7 is
+2.67% on VDD (18.7 mV, worst at the lag SRAM on the west edge) and 2.01% on VSS (14.1 mV). The chip's own drop
 down to these points adds to the block's, so the chip's share is what remains of the 3% per rail.
 
 The static drop maps ``doc/ir_c2_VDD.png`` and ``doc/ir_c2_VSS.png`` are run c2's pictures (2.67% and 2.03%).
@@ -238,30 +238,30 @@ shortest clock-to-output less the mean arrival for an output. Times are in ps.
 ======================  ===  =====  ======  ======  ========  ============================  =====  =====
 interface               dir  ports  budget  corner  mean clk  Liberty                       setup  hold
 ======================  ===  =====  ======  ======  ========  ============================  =====  =====
-samples                 in   49     360     SS      342.3     setup -12.4                   203.1  84.3
-samples                 in   49     360     FF      214.5     setup -27.3                   345.8  53.8
-tones                   in   86     400     SS      342.3     setup -157.1                  307.8  111.1
-tones                   in   86     400     FF      214.5     setup -112.4                  390.9  57.9
-tones                   out  4      400     SS      342.3     clk to out 611.7              223.6  143.2
-tones                   out  4      400     FF      214.5     clk to out 343.2              364.3  79.0
-estimate port           in   12     445     SS      342.3     setup -165.6                  271.3  89.8
-estimate port           in   12     445     FF      214.5     setup -124.0                  357.5  48.2
-estimate port           out  128    445     SS      342.3     clk to out 590.6              199.7  162.4
-estimate port           out  128    445     FF      214.5     clk to out 338.1              324.4  83.4
-events                  in   1      400     SS      342.3     setup 46.4                    104.3  139.2
-events                  in   1      400     FF      214.5     setup 30.2                    248.3  81.5
-events                  out  65     400     SS      342.3     clk to out 625.3              210.0  172.0
-events                  out  65     400     FF      214.5     clk to out 363.9              343.6  90.5
-AXI4-Lite               in   66     890     SS      305.9     no arc
-AXI4-Lite               in   66     890     FF      181.0     no arc
-AXI4-Lite               out  41     890     SS      305.9     no arc
-AXI4-Lite               out  41     890     FF      181.0     no arc
-reset and clock enable  in   2      446     SS      342.3     setup -167.2                  271.9  123.7
-reset and clock enable  in   2      446     FF      214.5     setup -120.9                  353.4  64.0
-scan                    in   13     446     SS      342.3     setup -155.4 (3 without arc)  260.1  70.8
-scan                    in   13     446     FF      214.5     setup -98.7 (3 without arc)   331.2  44.6
-scan                    out  12     446     SS      342.3     no arc
-scan                    out  12     446     FF      214.5     no arc
+samples                 in   49     360     SS      329.6     setup 1.4                     202.0  88.5
+samples                 in   49     360     FF      204.9     setup -28.6                   356.7  47.5
+tones                   in   86     400     SS      329.6     setup -154.4                  317.8  104.9
+tones                   in   86     400     FF      204.9     setup -112.9                  401.0  53.1
+tones                   out  4      400     SS      329.6     clk to out 597.1              225.5  160.9
+tones                   out  4      400     FF      204.9     clk to out 335.4              362.5  89.2
+estimate port           in   12     445     SS      329.6     setup -160.3                  278.7  99.4
+estimate port           in   12     445     FF      204.9     setup -117.2                  360.3  47.0
+estimate port           out  128    445     SS      329.6     clk to out 542.4              235.2  148.1
+estimate port           out  128    445     FF      204.9     clk to out 311.6              341.3  80.4
+events                  in   1      400     SS      329.6     setup 46.6                    116.8  118.7
+events                  in   1      400     FF      204.9     setup 27.3                    260.8  76.8
+events                  out  65     400     SS      329.6     clk to out 682.6              140.0  168.8
+events                  out  65     400     FF      204.9     clk to out 377.6              320.3  90.3
+AXI4-Lite               in   66     890     SS      306.6     no arc
+AXI4-Lite               in   66     890     FF      179.7     no arc
+AXI4-Lite               out  41     890     SS      306.6     no arc
+AXI4-Lite               out  41     890     FF      179.7     no arc
+reset and clock enable  in   2      446     SS      329.6     setup -153.7                  271.1  127.2
+reset and clock enable  in   2      446     FF      204.9     setup -114.8                  356.9  61.3
+scan                    in   13     446     SS      329.6     setup -150.9 (3 without arc)  268.3  63.8
+scan                    in   13     446     FF      204.9     setup -96.0 (3 without arc)   338.1  38.5
+scan                    out  12     446     SS      329.6     no arc
+scan                    out  12     446     FF      204.9     no arc
 ======================  ===  =====  ======  ======  ========  ============================  =====  =====
 
 The AXI4-Lite ports, ``scan_out`` and ``scan_en`` have no arcs in the models. ``scan_out`` and ``scan_en`` are
@@ -278,7 +278,7 @@ The script takes ``LANES`` and the core outline from the flow settings and finds
 run of the block at another lane count (``make LANES=N place`` and the back end after it) keeps the same
 column structure. The script writes the scripted places of every register, and ``make check-slice`` holds the
 placed or final database to them: every scripted register must lie within one site of its place. On the
-final database of run c6 all 4,956 do. The chip top sees only the hard block and must not move cells inside it.
+final database of run c7 all 4,956 do. The chip top sees only the hard block and must not move cells inside it.
 
 Views
 -----
@@ -310,10 +310,11 @@ Open items
 ----------
 
 - Sign-off judges the clock slew of register clock pins only, and the SRAMs' timing views carry no slew
-  dependence. The SRAM clock pins were last read in run c5, whose clock tree run c6 keeps, at 19.2 to 21.2 ps
-  at TT.
+  dependence. The SRAM clock pins were last read in run c5, at 19.2 to 21.2 ps at TT; run c7 built a tree of
+  its own, and they were not read in it.
 - The AXI4-Lite interface has no arcs in the timing models: the top times it flat, from the netlist and the
   SPEF.
-- Setup at SS is met by 2.26 ps, and hold by 1.46 ps at FF in both modes, with the block's own constraints.
+- Setup at SS is met by 5.89 ps, and hold at FF by 2.69 ps in ``func`` and 1.03 ps in ``shift`` (the first
+  scan input of chain 7), with the block's own constraints.
   Flat timing at the chip top may read hold a few ps worse than the block alone.
 - Timing and power through the fakeram macros rest on their single typical view, so they are estimates.

@@ -5,8 +5,8 @@ One row per run that reached a stage. Slack is setup at SS in ``func`` in ps (pl
 ideal clocks; global route: global-route parasitics; final: the flow's own extraction). Hold is at FF and needs
 the clock tree. DRC is the detailed router's count. The sign-off figures of run b2 are in ``backend_20.rst``,
 those of run c2 in ``closure_c2.rst``, those of run c3 in ``closure_c3.rst``, those of run c4, whose sign-off
-failed on a loop in its clock tree, in ``closure_c4.rst``, those of run c5 in ``closure_c5.rst``, and those of run c6, the first to end SIGNOFF PASS, in
-``closure_c6.rst``. Run c2's hold at global route is after the hold repair on routed
+failed on a loop in its clock tree, in ``closure_c4.rst``, those of run c5 in ``closure_c5.rst``, those of run c6, the first to end SIGNOFF PASS, in
+``closure_c6.rst``, and those of run c7, the first built from a clean checkout, and of run c7a in ``closure_c7.rst``. Run c2's hold at global route is after the hold repair on routed
 wires, in a session of both corners.
 
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
@@ -43,6 +43,12 @@ c6a    global route (stopped)      20     -16.8       -196.1       n/a     0    
 c6     global route (after tree)   20     -11.2       -40.0        +12.0   0           n/a    not read      ``closure_c6.rst``
 c6     detail route (extracted)    20     -29.1       -1,541.5     +1.5    0           0      not read      ``closure_c6.rst``
 c6     final (sign-off, PASS)      20     +2.3        0            +1.5    0           0      95,189        ``closure_c6.rst``
+c7a    global route (stopped)      20     -37.3       -226.6       +12.0   0           n/a    not read      ``closure_c7.rst``
+c7     placement                   20     -21.1       -87.9        n/a     n/a         n/a    not read      ``closure_c7.rst``
+c7     global route (after tree)   20     -10.0       -68.5        +9.4    0           n/a    not read      ``closure_c7.rst``
+c7     detail route (extracted)    20     -32.2       -53.7        +3.1    0           0      not read      ``closure_c7.rst``
+c7     final (sign-off, FAIL)      20     +5.9        0            -2.8    0           0      93,827        ``closure_c7.rst``
+c7     scan hold, final (PASS)     20     +5.9        0            +1.0    0           0      93,827        ``closure_c7.rst``
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
 
 Area is in the run records. The choice of ``LANES`` is recorded in ``synth_lanes.rst``.
