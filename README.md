@@ -11,8 +11,9 @@ levels and faults not applicable), and every own check passes. Run c7 is the fir
 checkout: `make signoff` in an empty clone of `f45f2df` built everything from synthesis in 6,892 s and ended
 SIGNOFF FAIL on one hold path (-4.80 ps) and on views still committed from run c6; a new ECO stage
 (`ebc2e88`) closed the hold path on that build, its views were committed (`c0be661`), and `make signoff`
-then passed. Its views are in `views/`. Release 2.0 (tag `v2.0`) is run c6, and its release run also ended
-SIGNOFF PASS; its notes are `doc/release_2.0.rst`. Release 1.0 (tag `v1.0`) is run c2, which was not signed
+then passed. Its views are in `views/`. Release 2.1 (tag `v2.1`) is run c7; its release run
+(`signoff run --release`) also ended SIGNOFF PASS, and its notes are `doc/release_2.1.rst`. Release 2.0 (tag
+`v2.0`) is run c6, also signed off (`doc/release_2.0.rst`). Release 1.0 (tag `v1.0`) is run c2, which was not signed
 off.
 
 ![Routed he_acq](doc/layout_units.png)
@@ -136,8 +137,8 @@ through placement, `signoff run --early` on the placed database (constraints, ex
 endpoints, taps), the floorplan check (the fixed outline, aspect, macro places and orientation, channel keep-outs, pin
 sides and layers, supply layers, every supply pin on VDD or VSS, scan chains), the slice check, the four-state
 reset simulation of the RTL, the SLVT share of the placement, and the self-test that plants a fault for each own
-check. CI calls it from `.ci/run`. From a clean clone of commit `9da3cc3` (release 2.0, tag `v2.0`, before this line was
-written), with an empty HOME, it took 758 s and passed 10 of 10 steps.
+check. CI calls it from `.ci/run`. From a clean clone of commit `aba87db` (run c7's record, before this line and release
+2.1's notes were written), with an empty HOME, it took 837 s and passed 10 of 10 steps.
 
 ## Sign-off
 
