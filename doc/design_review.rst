@@ -346,7 +346,8 @@ run c5, row V20 in run c6, rows V21 and V22 in the first clean build (run c7a), 
        in that order. ``YOSYS_MAX_THREADS=1`` did not change it. Each ``splitnets`` is now followed by
        ``sort``.
      - Two syntheses in two checkouts with ``sort`` gave the same netlist, and so did the clean build of run
-       c7 and a third synthesis in another checkout: closed.
+       c7 and a third synthesis in another checkout: closed. Run c8, ``make signoff`` from a clean checkout
+       of release 2.1, gave run c7's netlists and every database through the final stage byte for byte.
    * - V22
      - Setup at SS at global route in run c7a: the repair ended at +0.06 ps, and the report after it read
        -37.3 ps, from ``u_ltf_xcorr.g_chain[1].g_quad[0].sum_q[12]_reg`` (117.5 ps clock to output, 10.5 fF)

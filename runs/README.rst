@@ -6,7 +6,9 @@ ideal clocks; global route: global-route parasitics; final: the flow's own extra
 the clock tree. DRC is the detailed router's count. The sign-off figures of run b2 are in ``backend_20.rst``,
 those of run c2 in ``closure_c2.rst``, those of run c3 in ``closure_c3.rst``, those of run c4, whose sign-off
 failed on a loop in its clock tree, in ``closure_c4.rst``, those of run c5 in ``closure_c5.rst``, those of run c6, the first to end SIGNOFF PASS, in
-``closure_c6.rst``, and those of run c7, the first built from a clean checkout, and of run c7a in ``closure_c7.rst``. Run c2's hold at global route is after the hold repair on routed
+``closure_c6.rst``, those of run c7, the first built from a clean checkout, and of run c7a in ``closure_c7.rst``, and those of
+run c8, ``make signoff`` from a clean checkout of release 2.1, which rebuilt run c7's databases byte for byte, in
+``closure_c8.rst``. Run c2's hold at global route is after the hold repair on routed
 wires, in a session of both corners.
 
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
@@ -49,6 +51,7 @@ c7     global route (after tree)   20     -10.0       -68.5        +9.4    0    
 c7     detail route (extracted)    20     -32.2       -53.7        +3.1    0           0      not read      ``closure_c7.rst``
 c7     final (sign-off, FAIL)      20     +5.9        0            -2.8    0           0      93,827        ``closure_c7.rst``
 c7     scan hold, final (PASS)     20     +5.9        0            +1.0    0           0      93,827        ``closure_c7.rst``
+c8     clean checkout (PASS)       20     +5.9        0            +1.0    0           0      93,827        ``closure_c8.rst``
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
 
 Area is in the run records. The choice of ``LANES`` is recorded in ``synth_lanes.rst``.

@@ -163,6 +163,10 @@ detailed routing (``6_hold.odb``) came out byte for byte the same in a second ch
 own database differed in 6 bytes, with HPWL 649,052.3 against 649,052.2 um, and the hold stage after it was
 the same again). Detailed routing, the ECO and the final stages were not repeated.
 
+Run c8 (``closure_c8.rst``) later ran ``make signoff`` from a clean checkout of release 2.1: every database
+of this build, detailed routing, the ECO and the final stage included, came out the same, and it ended
+SIGNOFF PASS.
+
 Misses by class, run c6 and run c7
 ----------------------------------
 

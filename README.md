@@ -11,7 +11,10 @@ levels and faults not applicable), and every own check passes. Run c7 is the fir
 checkout: `make signoff` in an empty clone of `f45f2df` built everything from synthesis in 6,892 s and ended
 SIGNOFF FAIL on one hold path (-4.80 ps) and on views still committed from run c6; a new ECO stage
 (`ebc2e88`) closed the hold path on that build, its views were committed (`c0be661`), and `make signoff`
-then passed. Its views are in `views/`. Release 2.1 (tag `v2.1`) is run c7; its release run
+then passed. Run c8 then ran `make signoff` in an empty clone of release 2.1 (`aac753b`), with an empty
+HOME: it built every database of run c7 again byte for byte, detailed routing and the ECO included, and
+ended **SIGNOFF PASS** in 9,414 s with every own check passed (`runs/closure_c8.rst`). The views of run c7, equal to run c8's, are in
+`views/`. Release 2.1 (tag `v2.1`) is run c7; its release run
 (`signoff run --release`) also ended SIGNOFF PASS, and its notes are `doc/release_2.1.rst`. Release 2.0 (tag
 `v2.0`) is run c6, also signed off (`doc/release_2.0.rst`). Release 1.0 (tag `v1.0`) is run c2, which was not signed
 off.
@@ -29,8 +32,9 @@ and 2.01% on VSS).
 
 Figures are from run c7: the clean build of commit `f45f2df`, with its ECO database taken through the stage
 `7_eco_hold` of `ebc2e88` and the stages after it, and `make signoff` on that build at commit `c0be661`
-(recorded in `runs/closure_c7.rst`; `runs/signoff.csv` still holds run c6's record, which this run's `record`
-check compared and passed). Run c6's figures are in `runs/closure_c6.rst`, and run c2's, those of release 1.0,
+(recorded in `runs/closure_c7.rst`). Run c8, `make signoff` from a clean checkout of `aac753b`, gave every
+figure and item of the sign-off the same again (`runs/closure_c8.rst`); `runs/signoff.csv` holds run c8's
+record, written by `signoff run --record` on that build. Run c6's figures are in `runs/closure_c6.rst`, and run c2's, those of release 1.0,
 in `runs/closure_c2.rst`. The runs are listed in `runs/README.rst`.
 
 | target | specification | measured | from |
@@ -71,7 +75,8 @@ every corner, clocks (clock slew at TT, port skew), electrical, the RTL proof on
 structure, crossings, placement, macros, grid, routing, static IR drop, DRC, LVS, power, the gate-level bench,
 corners, parasitics, constraints and the rebuilt views; and every own check passed. The review table
 (`doc/design_review.rst`) gives each class's cause, fix and run: rows V1 to V9 for run b2's misses, V10 to V20
-for those of runs c2 to c6, V21 to V23 for those of the clean builds c7a and c7.
+for those of runs c2 to c6, V21 to V23 for those of the clean builds c7a and c7; run c8, a clean checkout of release 2.1, rebuilt run c7
+and passed again.
 
 Run c7 (`runs/closure_c7.rst`) is the first run built from a clean checkout. Three changes came from it:
 - Synthesis now repeats (row V21): the order of the wires after `splitnets` differed from run to run, and
@@ -84,12 +89,14 @@ Run c7 (`runs/closure_c7.rst`) is the first run built from a clean checkout. Thr
   build's sign-off had read hold -4.80 ps at SS and -2.83 ps at FF from `scan_in[7]`, which the flow's
   sessions, reading the SDC before the parasitics, had timed against another reference register.
 
+Run c8 (`runs/closure_c8.rst`) is `make signoff` from a clean checkout of release 2.1 (`aac753b`), with an
+empty build folder and an empty HOME. It took 9,414 s (build 7,164 s, of which detailed routing 5,262 s;
+sign-off command 1,460 s; own checks 790 s) and ended SIGNOFF PASS, 29 checks passed, with all nine own
+checks passed. Every netlist and database of the build, from synthesis through detailed routing, the ECO,
+`7_eco_hold` and the final stage, is byte for byte run c7's; the SPEF and the GDS differ only in their
+dates, and the views equal the committed ones.
+
 Open or listed:
-- `make signoff` from a clean checkout of the present commit has not been run through. The clean build of
-  `f45f2df` made everything from synthesis, and only `7_eco_hold` and the stages after it (285 s) ran again
-  on it after `ebc2e88`; the passing sign-off ran on that build after its views were committed. The whole
-  takes about two and a half hours (build 6,892 s, sign-off and own checks about 40 minutes). Detailed
-  routing, the ECO and the final stages have not been shown to repeat.
 - The stages from the tree to the ECO still read their SDC before their parasitics, so they time the ports
   against another reference register than the sign-off; in `shift`, even a session reading the parasitics
   first read another mean clock arrival than the sign-off (356.5 against 348.3 ps at SS), which is not
