@@ -144,14 +144,14 @@ through placement, `signoff run --early` on the placed database (constraints, ex
 endpoints, taps), the floorplan check (the fixed outline, aspect, macro places and orientation, channel keep-outs, pin
 sides and layers, supply layers, every supply pin on VDD or VSS, scan chains), the slice check, the four-state
 reset simulation of the RTL, the SLVT share of the placement, and the self-test that plants a fault for each own
-check. CI calls it from `.ci/run`. From a clean clone of commit `aba87db` (run c7's record, before this line and release
-2.1's notes were written), with an empty HOME, it took 837 s and passed 10 of 10 steps.
+check. CI calls it from `.ci/run`. From a clean clone of commit `a61adf9` (run c8's record, before this line was
+written), with an empty HOME, it took 767 s and passed 10 of 10 steps.
 
 ## Sign-off
 
     make signoff
 
-It builds every result from the committed files (about two hours from an empty build folder, 85 minutes of
+It builds every result from the committed files (two hours from an empty build folder, 88 minutes of
 it in detailed routing on 8 threads), runs `signoff run signoff/he_acq.toml` in full, and then the
 own checks on the final database: floorplan, slice, utilization, SLVT share, clock skew and insertion at SS and
 FF, the reset simulation on the RTL and the final netlist, the scan shift simulation through every chain and
@@ -161,5 +161,7 @@ line. In a clean clone of `f45f2df` with an empty HOME it took 9,050 s: the buil
 1,457 s (SIGNOFF FAIL: hold on `scan_in[7]` and the views of run c6), and 701 s for the nine own checks, which
 all passed. On that build at `c0be661`, after the stage `7_eco_hold` and with run c7's views committed, it
 took 2,055 s: the build step found nothing to do, the sign-off run took 1,395 s and ended SIGNOFF PASS (29
-checks passed), and the nine own checks (660 s) all passed. The hand-off views are in `build/flow/views/` (`he_acq.lef`, `he_acq_SS.lib`, `he_acq_FF.lib`, `he_acq.v`, `he_acq.spef`, `he_acq.sdc`) and
+checks passed), and the nine own checks (660 s) all passed. In a clean clone of `aac753b` (release 2.1)
+with an empty HOME (run c8) it took 9,414 s: the build 7,164 s, the sign-off run 1,460 s, ending **SIGNOFF
+PASS** (29 checks passed), and 790 s for the nine own checks, which all passed. The hand-off views are in `build/flow/views/` (`he_acq.lef`, `he_acq_SS.lib`, `he_acq_FF.lib`, `he_acq.v`, `he_acq.spef`, `he_acq.sdc`) and
 the GDS is `build/flow/8_final.gds`.
