@@ -43,8 +43,9 @@ Every file of the build was compared with run c7's build (the one that was signe
   from ``1_synth.odb`` through ``3_place.odb``, ``4_scan.odb``, ``5_1_setup.odb``, ``5_2_hold.odb``,
   ``5_cts.odb``, ``6_groute.odb``, ``6_hold_func.odb``, ``6_hold.odb``, ``7_route.odb``, ``7_eco.odb``,
   ``7_eco_hold.odb`` to ``8_final.odb``, and ``8_final.def``.
-- The views: the LEF, the Liberty files at SS and FF, the SDC and the netlist are the same as the committed
-  ones.
+- The views: the LEF, the Liberty files at SS and FF and the SDC are the same as the committed ones; the
+  netlist and the scan chain list are the same as run c7's, and the SPEF view differs from run c7's only in
+  its ``*DATE`` line.
 - The SPEF files ``7_route.spef`` and ``8_final.spef`` differ only in their ``*DATE`` line (equal with that
   line left out).
 - The GDS has the same size (172,834,884 bytes) and, read record by record, 17,712,496 records of which
