@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=rst_core",
+      "+test=rst_core+rst_tready",
       "+test=rst_axi",
       "+test=rst_both",
       "+test=backpressure",
@@ -66,7 +66,7 @@
       "+test=false_detect",
       "+test=bw_mix+heltf_count",
       "+test=pilots",
-      "+test=fmt_stream",
+      "+test=fmt_stream+fmt_legacy",
       "+test=axi_regs"
     ]
   },

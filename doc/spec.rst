@@ -186,9 +186,13 @@ Arming rules:
   NCO load of one detect therefore finish before the next detect can happen.
 - It is also re-armed early, from sample ``n_close + 4`` on, when the L-LTF peak search of this detect closes
   at sample ``n_close`` without a peak at or above its threshold. A false detect therefore blinds the receiver
-  only for the search window.
-- A write of 1 to ``CTRL.REARM`` re-arms it from the first sample accepted 8 or more cycles after the write
-  completes at the AXI4-Lite port. Samples in between may or may not see the write.
+  only for the search window. A new detect at ``n_close`` itself keeps this re-arm, so the detector is armed
+  again after that detect's eight blind samples. A new detect at ``n_close + 1`` to ``n_close + 3`` cancels it.
+- A write of 1 to ``CTRL.REARM`` reaches the detect decision while earlier samples are still in its pipeline,
+  so it re-arms the detector from the first sample accepted no earlier than 13 cycles before the write
+  completes at the AXI4-Lite port. If that sample fires, the detector either stays disarmed, as after any
+  detect, or is armed again after that detect's eight blind samples. Both occur, depending on the write's
+  timing.
 
 The CFO is taken from ``CI`` and ``CQ`` of the detect sample by an iterative CORDIC in vectoring mode, one
 iteration per cycle, with 29-bit ``x`` and ``y`` and a 16-bit angle ``z`` (one turn is ``2^16``)::
@@ -272,10 +276,29 @@ Each used tone is requantized, ``t_c = rq(tone_c, 4, 12)``, for both chains.
   A symbol holds only one access to the tone store per tone (a write in L-SIG, a read in symbols 1 and 2), so
   the format detector never stalls the tone stream.
 - Decision after symbol 1 (at its ``tone_tlast``): HE if ``S > 0`` and ``16 * S >= REPTHR * (AI + AQ)``
-  (RL-SIG repeats L-SIG); otherwise HT if ``AQ > AI`` (QBPSK in HT-SIG1); otherwise the decision stays open.
-- Decision after symbol 2 (at its ``tone_tlast``), if still open: VHT if ``AQ > AI`` (QBPSK in VHT-SIG-A2),
-  otherwise legacy.
+  (RL-SIG repeats L-SIG); otherwise HT if ``AQ > 2 * AI`` (QBPSK in HT-SIG1); otherwise the decision stays
+  open.
+- Decision after symbol 2 (at its ``tone_tlast``), if still open: VHT if ``AQ > 2 * AI`` (QBPSK in
+  VHT-SIG-A2), otherwise legacy.
 - A decision closes the packet. Later symbols of kinds 2 and 3 are ignored until the next L-SIG.
+
+The factor 2 in the QBPSK test separates QBPSK from the data symbols of a legacy packet. Without noise,
+``u = |h|^2 b s`` summed over the chains, where ``b`` is the BPSK value of the L-SIG tone and ``s`` the symbol's
+point. For QBPSK only the noise reaches ``uI``. At 12 Mb/s and above both symbols carry QPSK, 16-QAM or
+64-QAM, whose I and Q parts have the same distribution, so ``AQ / AI`` stays close to 1 and a bare ``AQ > AI``
+goes either way. We set the factor from both sides:
+
+- Data symbols. Over the 48 data tones of the primary channel and without noise, ``AQ > 2 * AI`` has the
+  probability 0 for QPSK, 2.0e-11 for 16-QAM and 5.6e-9 for 64-QAM (exact, from the distributions of the
+  sums of the I and Q levels). Noise pulls the ratio towards 1 and makes these smaller. A factor of 1.5 would
+  already pass 2.5e-4 of the 64-QAM symbols.
+- QBPSK. With equal noise on the L-SIG tones and the symbol's tones and a signal-to-noise ratio of 6 dB per
+  chain and tone, ``AQ > 2 * AI`` held for every one of 20,000 symbols, and for 98.6% of them at 4 dB. A
+  factor of 3 would miss 15% at 6 dB. A phase turn ``theta`` between L-SIG and the symbol gives a QBPSK
+  symbol ``AQ / AI = cot(theta)``, so the factor allows up to 26.6 degrees.
+
+These figures come from the reference model's tests (``test_format_margin``). ``2 * AI`` is a shift, so the
+compare still fits in stage 7.
 
 A decision asserts ``tone_fmt_valid`` for one cycle with ``tone_fmt`` (0 legacy, 1 HT, 2 VHT, 3 HE) exactly 9
 cycles after the cycle in which the deciding symbol's last tone was accepted, and queues a format event. The
@@ -350,8 +373,11 @@ outside the ranges read zero after smoothing and stale data never reaches the eq
 Each engine takes 2 x 2048 cycles plus its pipeline, and waits one cycle whenever the estimate port takes its
 SRAM. The estimate-done event is queued when both engines have written their last word. From the last HE-LTF
 tone to that event takes about 4,200 cycles, against the bound of 9,000. While smoothing runs, ``tone_tready``
-is low, so the next packet's tones wait. Because ``tone_tready`` is registered, up to three tones offered right
-after the last HE-LTF tone are taken before it falls. They are held and processed after smoothing, in order.
+is low, so the next packet's tones wait. ``tone_tready`` falls only once the last HE-LTF tone has left the
+capture buffer, and it is registered. With a two-stream capture, or with estimate reads holding the capture
+writes back, the last tone waits in the buffer, so up to six tones offered right after it are taken before
+``tone_tready`` falls (the buffer offers room only while five places are free). The format detector takes
+these tones as the port takes them. The estimator holds them and processes them after smoothing, in order.
 The FFT controller sends nothing to the block between the HE-LTF and the next packet's L-SIG, so this costs
 nothing in normal operation.
 

@@ -571,10 +571,10 @@ class HeAcqModel:
         if kind == KIND_SYMBOL1 and self.decision_open:
             if self.sum_real > 0 and 16 * self.sum_real >= self.field("FMT_REPTHR") * (self.abs_real + self.abs_imag):
                 self._decide(HE)
-            elif self.abs_imag > self.abs_real:
+            elif self.abs_imag > 2 * self.abs_real:
                 self._decide(HT)
         elif kind == KIND_SYMBOL2 and self.decision_open:
-            self._decide(VHT if self.abs_imag > self.abs_real else LEGACY)
+            self._decide(VHT if self.abs_imag > 2 * self.abs_real else LEGACY)
         elif kind == KIND_HELTF and not self.ignore_symbol and self.capture is not None:
             self._flush_word()
             if self.capture["state"] == "symbol0" and self.capture["count"]:

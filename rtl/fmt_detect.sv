@@ -61,12 +61,21 @@ module fmt_detect (
   logic [19:0] in_user_q;
   logic        in_last_q;
 
+  // The ready is cleared by the port's reset register, one edge before rst_q, so that it is low at the first
+  // edge at which the logic behind the port is in reset. After the reset, est_room keeps it low until the
+  // estimator has left its own reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tready_q <= 1'b0;
+    end else begin
+      tready_q <= est_room;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      tready_q   <= 1'b0;
       in_valid_q <= 1'b0;
     end else begin
-      tready_q   <= est_room;
       in_valid_q <= tone_tvalid & tready_q;
     end
   end
@@ -387,7 +396,7 @@ module fmt_detect (
   logic               s7_decide1_q;
   logic               s7_decide2_q;
   logic               repeated_q;           // S > 0 and 16 S >= REPTHR (AI + AQ)
-  logic               qbpsk_q;              // AQ > AI
+  logic               qbpsk_q;              // AQ > 2 AI
   logic signed [37:0] repeat_margin;
 
   // 16 S - REPTHR (AI + AQ) as one sum of shifted terms, so that only its sign needs a carry chain
@@ -413,7 +422,7 @@ module fmt_detect (
 
   always_ff @(posedge clk) begin
     repeated_q <= sum_real_q > 32'sd0 && !repeat_margin[37];
-    qbpsk_q    <= abs_imag_q > abs_real_q;
+    qbpsk_q    <= {1'b0, abs_imag_q} > {abs_real_q, 1'b0};
   end
 
   // DECISION (stage 8)

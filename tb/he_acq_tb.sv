@@ -36,6 +36,7 @@ module he_acq_tb;
   localparam int SOURCE_RANDOM = 2;
   localparam int SOURCE_ZERO = 3;
   localparam int SOURCE_JUNK = 4;
+  localparam int SOURCE_RAMP = 5;                 // tones of kind 0 with rising index, one per cycle
 
   // ESTIMATE REQUEST TAGS
   localparam int TAG_NONE = 0;
@@ -207,6 +208,8 @@ module he_acq_tb;
   bit core_settled = 1'b0;
   bit core_recent = 1'b1;
   bit tready_recovered = 1'b0;
+  int reset_taken [0:2];                          // tones taken at edges e, e+1, and later with rst_n low
+  int reset_ready_late = 0;                       // edges from e+2 with tone_tready high and rst_n low
 
   // SAMPLE STREAM
   int sample_source = SOURCE_OFF;
@@ -229,6 +232,8 @@ module he_acq_tb;
   int tone_idle_left = 0;
   longint tone_taken_count = 0;
   longint tone_taken_seen = 0;
+  longint tone_handshakes = 0;                    // every tone taken, during resets too
+  longint ramp_base = 0;
   int tone_driven_source = SOURCE_OFF;
   longint junk_tone_from = NEVER;
   int random_symbol_left = 0;
@@ -420,6 +425,8 @@ module he_acq_tb;
     holding = 1'b0;
     dumping = 1'b0;
     smoothing_ready_edge = -1;
+    for (int k = 0; k < 3; k++) reset_taken[k] = 0;
+    reset_ready_late = 0;
   endfunction
 
   function automatic void track_core_reset();
@@ -541,7 +548,16 @@ module he_acq_tb;
     bit first;
     bit ended = 1'b0;
     int kind = tag_kind(tone_tuser);
-    if (core_settled && tone_tready_s) report_error("tone_tready high while rst_n is asserted");
+    int offset = int'(cycle - core_reset_start);
+    bit barred = core_settled || (!rst_n && !power_on && offset >= 2);
+
+    // Edge e is the first edge with rst_n sampled low. tone_tready_s is taken at the falling edge before edge N,
+    // so at cycle N it is the ready the block shows at edge N, and offset 2 is edge e+2. The power-on reset
+    // keeps the bound of 3 cycles, because outputs are undefined until then.
+    if (barred && tone_tready_s) begin
+      report_error($sformatf("tone_tready high while rst_n is asserted (edge e+%0d)", offset));
+      if (!rst_n) reset_ready_late++;
+    end
     if (!core_ignore && cycle > core_reset_end && cycle <= core_reset_end + TREADY_RECOVERY && tone_tready_s)
       tready_recovered = 1'b1;
     if (!core_ignore && cycle == core_reset_end + TREADY_RECOVERY && !tready_recovered)
@@ -555,6 +571,10 @@ module he_acq_tb;
     if (holding && captures_ended > 0 && dones_seen < captures_ended && tone_tready_s
         && cycle >= capture_end_edge[captures_ended - 1] + SMOOTHING_MARGIN)
       smoothing_ready_edge = cycle;
+
+    // handshakes, resets included
+    if (taken) tone_handshakes++;
+    if (taken && !rst_n) reset_taken[offset < 2 ? offset : 2]++;
 
     if (!taken || core_ignore) return;
     tone_taken_count++;
@@ -950,6 +970,16 @@ module he_acq_tb;
             tone_driven_source = SOURCE_RANDOM;
           end
         end
+      end
+      SOURCE_RAMP: begin
+        logic [10:0] index = 11'(tone_handshakes - ramp_base);
+        tone_tvalid = 1'b1;
+        tone_tdata = {21'h0, index, 21'h0, index};
+        tone_tuser = '0;
+        tone_tuser[10:0] = index;
+        tone_tuser[14:12] = 3'(KIND_OTHER);
+        tone_tlast = 1'b1;
+        tone_driven_source = SOURCE_RAMP;
       end
       SOURCE_JUNK: begin
         if (was_taken) begin
@@ -1532,6 +1562,32 @@ module he_acq_tb;
     finish_case();
   endtask
 
+  // Tones of kind 0 in every cycle through resets of random length. A tone taken at edge e or e+1 is lost with
+  // the reset; none may be taken from e+2 on. A reset with no tone at e would prove nothing, so it fails.
+  task automatic run_rst_tready();
+    longint start;
+    int length;
+    watchdog_cycle = cycle + 20000;
+    ramp_base = tone_handshakes;
+    tone_source = SOURCE_RAMP;
+    wait_cycles(16);
+    for (int k = 0; k < 12; k++) begin
+      length = $urandom_range(4, 8);
+      start = cycle + 4 + $urandom_range(0, 7);
+      core_reset_from = start;
+      core_reset_until = start + length;
+      wait_until(core_reset_until + TREADY_RECOVERY + 8);
+      note($sformatf("reset %0d from cycle %0d, %0d cycles: tones taken at e %0d, at e+1 %0d, later %0d", k, start,
+                     length, reset_taken[0], reset_taken[1], reset_taken[2]));
+      if (reset_taken[0] == 0) report_error($sformatf("reset %0d: no tone taken at edge e, tone_tready already low", k));
+      if (reset_taken[2] > 0 || reset_ready_late > 0)
+        report_error($sformatf("reset %0d: tones taken from edge e+2: %0d, edges from e+2 with tone_tready high: %0d", k,
+                               reset_taken[2], reset_ready_late));
+    end
+    tone_source = SOURCE_OFF;
+    wait_cycles(16);
+  endtask
+
   task automatic run_rst_axi();
     int point;
     int index;
@@ -1914,10 +1970,11 @@ module he_acq_tb;
 
   task automatic run_test(input string name);
     case (name)
-      "workload", "silence", "false_detect", "bw_mix", "pilots", "fmt_stream": run_case_alone(name);
+      "workload", "silence", "false_detect", "bw_mix", "pilots", "fmt_stream", "fmt_legacy": run_case_alone(name);
       "rst_core": run_rst_core();
       "rst_axi": run_rst_axi();
       "rst_both": run_rst_both();
+      "rst_tready": run_rst_tready();
       "backpressure": run_backpressure();
       "est_smoothing": run_est_smoothing();
       "axi_regs": run_axi_regs();

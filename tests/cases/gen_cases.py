@@ -542,7 +542,7 @@ def run_packets(case, packets, other=False, first_start=300):
 # Boundary packets carry chosen requantized values (t = rq(tone, 4, 12)) on the primary 20 MHz tones of both
 # chains. The packets of one set share their L-SIG and every tone but the fine tone, which sets the margin exactly,
 # so a change that moves the margin of one packet of the set moves the others the same way and takes one of them
-# across its boundary. The margins are D = AQ - AI (HT after symbol 1, VHT after symbol 2) and
+# across its boundary. The margins are D = AQ - 2 AI (HT after symbol 1, VHT after symbol 2) and
 # E = 16 S - REPTHR (AI + AQ) (HE), each met exactly and missed by one.
 
 BOUNDARY_REPTHR = 13  # odd, so that 16 S can fall short of REPTHR (AI + AQ) by exactly one
@@ -553,7 +553,7 @@ FULL_RANGE_TONES = [PRIMARY + offset for offset in (-24, -17, -9, -2, 4, 11, 18,
 
 
 def balance_margin(sum_real, abs_real, abs_imag):
-    return abs_imag - abs_real
+    return abs_imag - 2 * abs_real
 
 
 def repeat_margin(sum_real, abs_real, abs_imag):
@@ -587,9 +587,9 @@ def component_pair(rng, low, high):
 
 
 # Symbol factors are Gaussian integers. A product of factor w keeps its shape exactly, so D is zero for the
-# quadrature factors and E is zero for 13 +- 3j.
+# factors +-1 +- 2j and E is zero for 13 +- 3j.
 def quadrature_factor(rng):
-    return complex(rng.choice([-1, 1]), rng.choice([-1, 1]))
+    return complex(rng.choice([-1, 1]), 2 * rng.choice([-1, 1]))
 
 
 def repeat_factor(rng):
@@ -856,6 +856,75 @@ def case_fmt_stream():
     return case
 
 
+# Legacy packets at every rate, one tone a cycle, on the lowest primary channel. Symbols 1 and 2 of a legacy
+# packet at 12 Mb/s and above carry QPSK or QAM, whose products with the L-SIG have I and Q parts of the same
+# size on average, so AQ > AI alone would take many of them for HT or VHT.
+LEGACY_PRIMARY = -224
+LEGACY_SCALE = 16000.0
+LEGACY_GAIN = 0.8
+LEGACY_NOISE = 0.02
+QAM_LEVELS = {"QPSK": [1], "16-QAM": [1, 3], "64-QAM": [1, 3, 5, 7]}
+
+
+def qam_points(rng, levels, count):
+    scale = math.sqrt(2 * sum(level * level for level in levels) / len(levels))
+    parts = [rng.choice(levels, count) * rng.choice([-1, 1], count) for _ in range(2)]
+    return (parts[0] + 1j * parts[1]) / scale
+
+
+def legacy_symbols(rng, code, modulation):
+    offsets = [offset for offset in range(-28, 29) if offset]
+    indices = [LEGACY_PRIMARY + offset for offset in offsets]
+    pilot = [abs(offset) in (7, 21) for offset in offsets]
+    gains = [LEGACY_GAIN * LEGACY_SCALE * np.exp(2j * np.pi * rng.random()) for _ in range(2)]
+    lsig = rng.choice([-1.0, 1.0], len(indices))
+    bpsk = lambda: rng.choice([-1.0, 1.0], len(indices)).astype(complex)
+    if code == HE:
+        first, second = lsig.astype(complex), bpsk()
+    elif code == HT:
+        first, second = 1j * bpsk(), 1j * bpsk()
+    elif code == VHT:
+        first, second = bpsk(), 1j * bpsk()
+    elif modulation == "BPSK":
+        first, second = bpsk(), bpsk()
+    else:
+        first, second = (qam_points(rng, QAM_LEVELS[modulation], len(indices)) for _ in range(2))
+    phase_step = rng.uniform(-0.08, 0.08)
+    noise = LEGACY_NOISE * LEGACY_SCALE
+    symbols = []
+    for number, (kind, values) in enumerate(((KIND_LSIG, lsig), (KIND_SYMBOL1, first), (KIND_SYMBOL2, second))):
+        rotation = np.exp(1j * phase_step * number)
+        tones = []
+        for index, flag, value in zip(indices, pilot, values):
+            parts = [gain * value * rotation + noise * (rng.standard_normal() + 1j * rng.standard_normal())
+                     for gain in gains]
+            tones.append((pack_tag(index, flag, kind), parts))
+        symbols.append(tones)
+    return symbols
+
+
+def case_fmt_legacy():
+    case = Case("fmt_legacy", 110)
+    case.configure()
+    case.write("FMT_PRI", unsigned(LEGACY_PRIMARY, 11))
+    plan = [(LEGACY, modulation) for modulation in QAM_LEVELS for _ in range(20)]
+    plan += [(LEGACY, "BPSK")] * 6 + [(HT, None)] * 6 + [(VHT, None)] * 6 + [(HE, None)] * 6
+    order = case.rng.permutation(len(plan))
+    packets = []
+    balanced = 0
+    for position in order:
+        code, modulation = plan[position]
+        for number, tones in enumerate(legacy_symbols(case.rng, code, modulation)):
+            case.feed_symbol(tones, 0)
+            if number == 1 and code == LEGACY and modulation != "BPSK":
+                balanced += case.model.abs_imag > case.model.abs_real
+        packets.append(Packet(code, BW20, sig_only=True))
+    check_tones(case, packets)
+    expect(balanced >= 10, f"fmt_legacy: only {balanced} QAM packets have AQ > AI after symbol 1")
+    expect(all(idle == 0 for _, _, _, idle in case.tones), "fmt_legacy: idle cycles in the stream")
+    return case
+
+
 def case_silence():
     case = Case("silence", 104)
     # PMIN must be above 2^(L+2) = 512 for the leak shift of 7.
@@ -1095,6 +1164,7 @@ CASES = {
     "pilots": case_pilots,
     "heltf_count": case_heltf_count,
     "heltf_back_to_back": case_heltf_back_to_back,
+    "fmt_legacy": case_fmt_legacy,
 }
 
 
