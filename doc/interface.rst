@@ -76,7 +76,13 @@ them until the reset ends. During ``rst_n``: ``tone_tready``, ``evt_tvalid`` and
 ``est_data`` is zero and ``scan_out`` is low. ``tone_tready`` rises within 4 cycles after the reset ends. During ``s_axi_aresetn``:
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` are low, and they
 rise (the ready outputs) within 2 ``aclk`` cycles after the reset ends. A reset in the middle of a transfer ends
-it without completion. A transfer that was accepted before the reset is not completed after it.
+it without completion. A transfer that was accepted before the reset is not completed after it. A write that
+completed before the reset takes effect: a ``CTRL.REARM`` re-arms the detector, and a write of 1 to
+``STATUS.OVERFLOW`` clears the flag.
+
+``tone_tready`` is registered, so it is still high at the first two edges at which ``rst_n`` is sampled low, and
+a tone offered there is taken. Such a tone is lost with the reset. From the third of these edges until the
+reset ends, ``tone_tready`` is low and no tone is taken.
 
 Samples
 -------
@@ -91,15 +97,18 @@ A tone is taken when ``tone_tvalid`` and ``tone_tready`` are both high at a cloc
 registered output: it is low during ``rst_n``, while the estimator smooths, and while the HE-LTF capture buffer
 is full; it is high otherwise. Tones of kinds 0 to 3 are taken at one per cycle whenever ``tone_tready`` is high.
 HE-LTF tones may see ``tone_tready`` drop during their symbol while capture writes and estimate reads share an
-SRAM, and during symbol 1 of a two-stream HE-LTF, where every word is read back and combined (about 9 cycles a
-word).
+SRAM, and during symbol 1 of a two-stream HE-LTF. There a word's tones are taken first, and the word is then
+read back, combined and written in 9 cycles, so symbol 1 is taken at about 13 cycles a word in 4x and about 11
+in 2x.
 
 Cases where tone requests meet:
 
 - A symbol cut short (a new symbol starts without ``tone_tlast``): a tone whose kind differs from the open
-  symbol's, or a kind-4 tone with number 0 while a capture is open, starts the new symbol. The cut symbol gives
-  no format decision; a cut HE-LTF capture gives no smoothing and no done event, and the words it wrote keep
-  what it wrote.
+  symbol's, or a kind-4 tone whose number differs from the open symbol's, starts the new symbol. The cut
+  symbol gives no format decision. A cut HE-LTF capture still writes the word it was gathering, and gives no
+  smoothing and no done event. The words it wrote keep what it wrote.
+- A count-2 capture waits for its symbol 1 across symbols of other kinds.
+- ``rst_n`` in the middle of a capture: the words not yet written keep their old contents.
 - A kind-2 or kind-3 symbol with no L-SIG since reset: no valid tone, so ``S = AI = AQ = 0``. Symbol 1 then
   decides nothing and symbol 2 decides legacy.
 - An unexpected kind-4 number-1 symbol (no open count-2 capture): taken and ignored.
@@ -109,15 +118,17 @@ Cases where tone requests meet:
 Format output
 ~~~~~~~~~~~~~
 
-``tone_fmt_valid`` is high for exactly one cycle per decision, 9 cycles after the edge that took the deciding
-symbol's last tone, with ``tone_fmt`` valid in that cycle. ``tone_fmt`` holds its last value otherwise. The
-figure ``format_latency_cycles`` is that distance, 9.
+Take edge ``t`` as the edge that took the deciding symbol's last tone. ``tone_fmt_valid`` rises at edge
+``t + 8`` and falls at edge ``t + 9``, so it is high for exactly one cycle per decision and a receiver takes it
+at edge ``t + 9``. ``tone_fmt`` changes at edge ``t + 8`` and holds its value otherwise. The figure
+``format_latency_cycles`` is the distance to the receiving edge, 9.
 
 Estimate port
 -------------
 
-``est_req`` with ``est_addr`` at edge ``t`` gives ``est_data`` at edge ``t + 4``, for any pattern of
-requests, one per cycle at most. ``est_data`` holds its value between such updates and is zero after reset.
+``est_req`` with ``est_addr`` taken at edge ``t`` changes ``est_data`` at edge ``t + 3``, so a receiver takes
+it at edge ``t + 4``, for any pattern of requests, one per cycle at most. ``est_data`` holds its value between
+such updates and is zero after reset.
 
 Cases where reads meet the estimator's accesses:
 
@@ -136,8 +147,14 @@ Events
 ``evt_tdata`` stable until ``evt_tready`` is high at an edge. The queue holds 8 events and outputs them in the
 order they were queued. Events that arrive in the same cycle are queued in type order: detect, CFO, timing,
 format, done. When the queue is full, a new event is dropped and ``STATUS.OVERFLOW`` is set, and within one
-cycle the dropped events are the last in type order. The queue keeps its contents while ``evt_tready`` is low
-for any time.
+cycle the dropped events are the last in type order. The room is counted before the output, so a new event
+that meets a full queue is dropped even when an event leaves the queue in the same cycle. The queue keeps its
+contents while ``evt_tready`` is low for any time.
+
+Events enter the queue when their units make them. With the stream ready, a timing event comes out ``S + 2``
+cycles later after its window's last sample than a detect event does after its own sample
+(``S = ceil(128 / LANES)``). So the detect event of the window's last sample, or of a sample taken up to
+``S + 2`` cycles after it, comes out before that window's timing event.
 
 Event formats are in the specification (Control and events).
 
@@ -173,7 +190,11 @@ address       name             access  reset       fields
 0x004         ``CTRL``         WO      0           bit 0 ``REARM``: write 1 to re-arm the detector; reads 0
 0x008         ``STATUS``       RW1C    0           bit 0 ``OVERFLOW`` (sticky, write 1 to clear), bits 11:8 queue
                                                    level (RO), bit 16 detector armed (RO), bit 17 estimator
-                                                   busy (RO), bit 18 search window open (RO)
+                                                   busy (RO, high while smoothing runs, not during capture or
+                                                   between the two HE-LTF symbols), bit 18 search window open
+                                                   (RO, set by a detect and cleared once the window's last
+                                                   sample has been searched, so also high between the detect
+                                                   and ``n_d + WSTART``)
 0x010         ``STF_LEAK``     RW      4           bits 2:0 leak shift ``L``
 0x014         ``STF_THR``      RW      128         bits 7:0 ratio threshold ``THR`` (a ratio of ``THR / 256``)
 0x018         ``STF_PMIN``     RW      4096        bits 26:0 minimum combined power ``PMIN``
