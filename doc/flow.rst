@@ -53,7 +53,11 @@ Settings by stage
 - Scan: flops are cut into 12 chains of equal length, taken in order of the number of clock gates ahead of
   them and then west to east, each chain in a snake that starts and ends at the north edge. After the tree
   each chain is reordered leaf by leaf; the chains are walked in the database from each ``scan_in`` port to
-  its ``scan_out`` gate, since a chain list left by another placement cut 10 of run c4's 12 chains. The slice registers stay where the slice script put them.
+  its ``scan_out`` gate, since a chain list left by another placement cut 10 of run c4's 12 chains. The walk
+  searches through buffers level by level, since a repair may split a flop's loads over several buffers of
+  which only one leads on. The slice registers stay where the slice script put them, so the slew repair after
+  stitching may not size flops up (in run d1 one slice register grew to SDFHx2 and overlapped its
+  neighbour), and it buffers those nets instead.
 - Clock tree: each clock gate of more than 128 registers is cloned once per cluster of its registers, and one
   BUFx12 tree is built from the north pin with the gates balanced by their subtrees' delay. The SRAMs and the
   ``aclk`` gate are off the tree while it is built. A gate or leaf more than 20 ps from the registers' mean

@@ -173,7 +173,16 @@ lap stitching
 # 14,000 SE pins get their buffer tree, then the constraints are read again.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# The slice registers are fixed in place, and a wider flop overlaps its neighbour, so this repair buffers
+# the flops' nets instead of sizing flops up. The RVT cells stay out of use.
+set wide_flops [get_lib_cells [lmap name {SDFHx2 SDFHx3 SDFHx4 SDFHx2 SDFHx3 SDFHx4} vt {L L L SL SL SL} {
+    string cat */ $name _ASAP7_75t_ $vt
+}]]
+if {[llength $wide_flops] != 6} { error "scan: [llength $wide_flops] of 6 wide flop cells found" }
+set_dont_use $wide_flops
 repair_design
+unset_dont_use $wide_flops
 read_sdc constraints/he_acq_func.sdc
 lap repair_design
 

@@ -15,6 +15,35 @@ proc scan_loads {net} {
     return $loads
 }
 
+# The next flop or the scan_out gate behind a net, searched level by level through buffers, since a repair
+# may split a flop's loads over several buffers of which only one leads on. Returns the kind, the cell and
+# the buffers on the way.
+proc chain_next {net gate chain} {
+    set frontier [list [list $net {}]]
+    while {[llength $frontier]} {
+        set found {}
+        set next {}
+        foreach entry $frontier {
+            lassign $entry net path
+            foreach iterm [scan_loads $net] {
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$inst eq $gate && $pin eq "A"} {
+                    lappend found [list gate $inst $path]
+                } elseif {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+                    lappend found [list flop $inst $path]
+                } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $pin eq "A"} {
+                    lappend next [list [[$inst findITerm Y] getNet] [concat $path [list $inst]]]
+                }
+            }
+        }
+        if {[llength $found] > 1} { error "scan_order: chain $chain forks at net [$net getName]" }
+        if {[llength $found]} { return [lindex $found 0] }
+        set frontier $next
+    }
+    return {}
+}
+
 proc walk_chain {block chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL"} { error "scan_order: no port scan_in\[$chain\]" }
@@ -24,33 +53,16 @@ proc walk_chain {block chain} {
     set members {}
     global inner_buffers
     while 1 {
-        set flop ""
-        set buffer ""
-        set at_gate 0
-        foreach iterm [scan_loads $net] {
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$inst eq $gate && $pin eq "A"} {
-                set at_gate 1
-            } elseif {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-                if {$flop ne ""} { error "scan_order: chain $chain forks at net [$net getName]" }
-                set flop $inst
-            } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $pin eq "A"} {
-                set buffer $inst
-            }
-        }
-        if {$flop ne ""} {
-            lappend members $flop
-            if {[llength $members] > 100000} { error "scan_order: chain $chain does not end" }
-            set net [[$flop findITerm QN] getNet]
-        } elseif {$at_gate} {
-            break
-        } elseif {$buffer ne ""} {
-            if {[llength $members]} { lappend inner_buffers $buffer }
-            set net [[$buffer findITerm Y] getNet]
-        } else {
+        set next [chain_next $net $gate $chain]
+        if {![llength $next]} {
             error "scan_order: chain $chain ends at net [$net getName] after [llength $members] flops, before its scan_out gate"
         }
+        lassign $next kind inst path
+        if {[llength $members]} { lappend inner_buffers {*}$path }
+        if {$kind eq "gate"} break
+        lappend members $inst
+        if {[llength $members] > 100000} { error "scan_order: chain $chain does not end" }
+        set net [[$inst findITerm QN] getNet]
     }
     return $members
 }
