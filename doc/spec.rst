@@ -55,11 +55,14 @@ reset                     clock     clears                                      
 
 Neither reset clears the SRAM contents. Pipeline data registers, SRAM capture registers and buffer
 entries have no reset, because they are always written before they are used, so a start from any state
-gives the same outputs once the reset has acted. While a domain is in reset its ports accept no transfer:
-``tone_tready``, ``evt_tvalid`` and ``tone_fmt_valid`` are low and ``est_data`` reads zero during ``rst_n``,
+gives the same outputs once the reset has acted. While a domain is in reset its ports accept no transfer,
+apart from a tone that the tone port can still take at the first two edges of ``rst_n`` and that is lost with
+the reset (HE acquisition interface, Reset and the first cycle after it): ``tone_tready``, ``evt_tvalid`` and ``tone_fmt_valid`` are low and ``est_data`` reads zero during ``rst_n``,
 and the AXI4-Lite ready and valid outputs are low during ``s_axi_aresetn``.
 
-The reset is taken into a port register, then into one distribution register per unit. Every clock-gate
+The reset is taken into a port register, then into one distribution register per unit. The ready of the
+tone port is cleared from the port register itself, one edge earlier, so that it is low at the first edge at
+which the logic behind the port is in reset. Every clock-gate
 enable is forced on while its domain's reset is asserted internally, so that the reset reaches registers behind
 closed gates. A reset pulse of one cycle would already clear every register, and the minimum length of four
 cycles leaves margin for the distribution. The AXI4-Lite reset counts ``aclk`` cycles, so ``aclken`` must run
