@@ -8,7 +8,8 @@ the specification, and rows U1 and U2 came from the checks of the first routed r
 misses of the first routed run's sign-off, by class, and the last column names the run that closed each or
 what still stands. Rows V10 and V11 are the two misses of run c2's sign-off, rows V12 and V13 were
 found in run c3, rows V14 and V15 in run c4, row V16 in run c4's record afterwards, rows V17 to V19 in
-run c5, row V20 in run c6, rows V21 and V22 in the first clean build (run c7a), and row V23 in run c7.
+run c5, row V20 in run c6, rows V21 and V22 in the first clean build (run c7a), row V23 in run c7, and rows
+V24 and V25 at the block's ports after release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -374,3 +375,23 @@ run c5, row V20 in run c6, rows V21 and V22 in the first clean build (run c7a), 
        +1.03 ps at FF in ``shift``, SIGNOFF PASS: closed. Left open: the earlier stages still read the SDC
        first, and in ``shift`` even a session reading the SPEF first read otherwise than the sign-off, which
        is not explained.
+   * - V24
+     - Legacy packets at 12 Mb/s and above were decided HT or VHT (43 of 60 packets of QPSK, 16-QAM and 64-QAM
+       data). After the product with the BPSK L-SIG tone, QPSK and QAM points give I and Q parts of the same
+       size on average, so the test ``AQ > AI`` after symbol 1 and after symbol 2 went either way.
+     - high
+     - QBPSK needs ``AQ > 2 AI`` (specification, Format detector, with the factor derived there): without noise
+       the test passes 64-QAM with probability 5.6e-9 over 48 tones, and QBPSK passes it in every one of
+       20,000 symbols at 6 dB per chain. One shift in stage 7; the RTL, the model and the cases changed together.
+     - Bench run ``fmt_legacy`` (60 QAM legacy packets with BPSK legacy, HT, VHT and HE packets, 2% noise),
+       which the old RTL fails, and ``fmt_stream``'s boundary packets at ``AQ - 2 AI`` of 1 and 0; model test
+       ``test_format_margin``.
+   * - V25
+     - ``tone_tready`` was still high at the third edge with ``rst_n`` sampled low, so a tone was taken there
+       while the format detector's input stage was already in reset (12 of 12 resets).
+     - low
+     - The ready is cleared by the unit's port reset register, one edge before its distribution register; after
+       the reset ``est_room`` keeps it low until the estimator has left its own reset, so its rise is unchanged.
+       The interface description says which two edges can still take a tone and that it is lost.
+     - Bench run ``rst_tready`` (12 resets of 4 to 8 cycles with a tone offered every cycle) and the check in
+       every run that ``tone_tready`` is low from the third edge of a reset; the old RTL fails both.

@@ -6,6 +6,13 @@ packet format from the FFT's tones of L-SIG and the two symbols after it, and tu
 smoothed 2x2 channel estimates that the equalizer reads. It is one flat block on ASAP7 with ten SRAM macros,
 aimed at 1.12 GHz (893 ps) at the SS corner with 5% OCV.
 
+**The RTL at this commit is not signed off yet.** Two faults at the tone port were mended in the format
+detector after release 2.1 (review rows V24 and V25): legacy packets at 12 Mb/s and above were decided HT or
+VHT, and `tone_tready` was still high at the third edge of `rst_n`. The function is closed on the new RTL
+(`signoff run --only lock,design,bench,coverage,mutants`: all five groups pass), and its layout, run d1, is in
+detailed routing (`runs/closure_d1.rst`). Until run d1 is signed off, the layout, views and figures below are
+run c7's, which holds the RTL before those two changes.
+
 **Run c7 is signed off**: `make signoff` on it ends **SIGNOFF PASS** (29 checks passed; lock, frozen, antenna,
 levels and faults not applicable), and every own check passes. Run c7 is the first built from a clean
 checkout: `make signoff` in an empty clone of `f45f2df` built everything from synthesis in 6,892 s and ended
