@@ -196,9 +196,9 @@ down to these points adds to the block's, so the chip's share is what remains of
 The static drop maps ``doc/ir_c2_VDD.png`` and ``doc/ir_c2_VSS.png`` are run c2's pictures (2.67% and 2.03%).
 Run c2 was built on the same grid, with its north estimate tier still flush with the top of the core.
 
-Power on the workload run at TT and 1.12 GHz is 70.26 mW: 42.05 mW in the macros, 8.78 mW in the clock tree,
-9.70 mW sequential, 9.74 mW combinational and 1.49 mW leakage. The macro figure uses 1.2 mW per 256x128 and
-0.5 mW per 128x64 macro, because the fakeram views carry no power, so it is an estimate.
+Power on the workload run at TT and 1.12 GHz is 69.90 mW, of which 8.65 mW is in the clock tree and 1.46 mW is
+leakage. The macros are counted at 1.2 mW per 256x128 and 0.5 mW per 128x64 macro, because the fakeram views
+carry no power, so the figure is an estimate.
 
 Timing corners
 --------------

@@ -46,8 +46,8 @@ in `runs/closure_c2.rst`. The runs are listed in `runs/README.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, `func` | 893 ps, slack >= 0 | +5.89 ps at SS; TT +140.6 ps, FF +196.2 ps; `shift` +2,536.5 ps at SS | sign-off |
-| hold at SS, TT and FF | >= 0 | `func` SS +9.69, TT +6.69, FF +2.69 ps; `shift` SS +7.81, TT +5.22, FF +1.03 ps (all on `scan_in[7]`) | sign-off |
+| core clock at SS, `func` | 893 ps, slack >= 0 | estimate (typical-only SRAM view): +5.89 ps at SS; TT +140.6 ps, FF +196.2 ps; `shift` +2,536.5 ps at SS | sign-off |
+| hold at SS, TT and FF | >= 0 | estimate (typical-only SRAM view): `func` SS +9.69, TT +6.69, FF +2.69 ps; `shift` SS +7.81, TT +5.22, FF +1.03 ps (all on `scan_in[7]`) | sign-off |
 | cycles per sample | <= 7 | 7 | bench `workload` |
 | format decision | <= 10 cycles | 9 in every run | bench |
 | smoothed estimates | <= 9,000 cycles | 4,165 in `workload`, 5,127 at most | bench |
@@ -70,7 +70,7 @@ in `runs/closure_c2.rst`. The runs are listed in `runs/README.rst`.
 | routing | no violation | 0 router violations (5,110 s on 8 threads), 724,202 um of wire | detail route, sign-off |
 | static IR drop | <= 3% per rail | 2.67% on VDD (18.7 mV), 2.01% on VSS (24 feed points a rail) | sign-off |
 | DRC, LVS | kit deck clean | DRC clean in the judged rules on 98 of 486 windows; LVS clean | sign-off |
-| power on the workload | none | 69.90 mW at TT (clock 8.65 mW, leakage 1.46 mW) | sign-off |
+| power on the workload | none | estimate (no SRAM power in the macro views; 1.2 and 0.5 mW a macro assumed): 69.90 mW at TT (clock 8.65 mW, leakage 1.46 mW) | sign-off |
 | placed cells | about 50,000 (plan) | 93,827 at `LANES` = 20 | sign-off |
 
 ## Status
