@@ -62,3 +62,59 @@ tree's setup repair                                60 um
 
 The delay buffers raised the early side by 21.7 ps, as in trial t3, but those leaves also launch the sample
 front's next stage, whose paths then failed by more. The run went on with the tree as the tree stage built it.
+
+Figures by stage
+----------------
+
+From the stage logs of run d1; slack is setup at SS in ``func``.
+
+==========================================  =====================================  =====================================
+figure                                      run c7                                 run d1
+==========================================  =====================================  =====================================
+placement                                   -21.12 ps (TNS -87.9 ps)               -14.06 ps (TNS -68.6 ps)
+tree and setup repair                       -12.67 ps (one endpoint)               -37.16 ps (TNS -55.4 ps)
+hold buffers after the tree                 3,647                                  4,195
+``clk`` spread on global-route wires        342.6 to 444.3 ps (mean 387.0)         345.6 to 470.4 ps (mean 396.4)
+long nets resized / buffered                306 / 2                                293 / 3 (296 nets over 60 um)
+after global-route repair                   -10.01 ps (TNS -68.5 ps)               -28.39 ps (TNS -47.6 ps)
+hold buffers on routes, func / shift        269 / 25                               559 / 78
+scan input BUFx2 (under 15 ps)              247                                    267
+detailed routing                            5,110 s (peak 35.0 GB)                 12,255 s (peak 35.7 GB)
+router violations by iteration              20,916, 4,100, 3,371, 126, 6, 5, 5, 0  31,177, 5,310, 4,057, 150, 2, 0
+routed, extracted, before the ECO           -32.2 ps (TNS -53.7 ps)                -4.2 ps (TNS -8.3 ps)
+hold at FF before the ECO, func             +3.1 ps                                +6.3 ps
+port registers around the mean at SS        within the window after 5 swaps        -48.2 to +71.9 ps; -48.2 to +61.1 ps
+                                                                                   after 4 swaps, window 44.65 ps
+==========================================  =====================================  =====================================
+
+Where the run stopped
+---------------------
+
+The ECO stage stopped with ``eco: port register u_smp_front.raw_data[22]_reg/CLK -48.2 ps before the mean``.
+Its port skew step makes late port registers earlier by SLVT twins of their clock buffers: it swapped four,
+on the capture clock of ``u_ltf_est.g_pair[1].g_half[0]`` and on the leaves of the event data registers, and
+took the late side from +71.9 to +61.1 ps before no LVT buffer was left on the latest path. It has no move for
+an early register, and the sample port registers on the leaf that came 50 ps early on global-route wires stood
+48.2 ps before the mean routed, outside the window of 44.65 ps on their own. So the ECO, ``7_eco_hold``, the
+final stage, the views and the sign-off were not run on run d1, and none of its figures after detailed routing
+is signed off. Setup routed was better than on global-route wires (-4.2 against -28.4 ps), within the reach of
+the ECO's SLVT swaps.
+
+The cause is the tree on this netlist, not the routing: the same groups stood out on global-route wires before
+detailed routing (the ``u_smp_front`` leaves early, the ``g_pair[1]`` capture words and the event data late),
+and the port registers among them move with their leaves. What the next run needs, as far as this run shows:
+
+- The tree stage must balance the port registers' leaves on global-route wires, or with a margin that covers
+  the 50 ps that placement estimates miss there, before the setup repair leans on the skew. The leaves of the
+  sample front's first stages must then come later together, so that the multiplier paths keep their skew.
+- The late side needs the capture gates of ``g_pair[1]`` nearer the tree's root on global-route wires; moving
+  each gate alone made the spread wider, so both move together or the tree is built with them as sinks of
+  known delay.
+
+Not run or not checked
+----------------------
+
+- The ECO, ``7_eco_hold``, the final stage, the GDS, the views and the pictures of run d1; the sign-off command
+  and the own checks on its final database.
+- The views in ``views/`` and the layout pictures in ``doc/`` are still run c7's, of the RTL before the two
+  changes.

@@ -6,12 +6,15 @@ packet format from the FFT's tones of L-SIG and the two symbols after it, and tu
 smoothed 2x2 channel estimates that the equalizer reads. It is one flat block on ASAP7 with ten SRAM macros,
 aimed at 1.12 GHz (893 ps) at the SS corner with 5% OCV.
 
-**The RTL at this commit is not signed off yet.** Two faults at the tone port were mended in the format
+**The RTL at this commit has no signed-off layout.** Two faults at the tone port were mended in the format
 detector after release 2.1 (review rows V24 and V25): legacy packets at 12 Mb/s and above were decided HT or
 VHT, and `tone_tready` was still high at the third edge of `rst_n`. The function is closed on the new RTL
-(`signoff run --only lock,design,bench,coverage,mutants`: all five groups pass), and its layout, run d1, is in
-detailed routing (`runs/closure_d1.rst`). Until run d1 is signed off, the layout, views and figures below are
-run c7's, which holds the RTL before those two changes.
+(`signoff run --only lock,design,bench,coverage,mutants`: all five groups pass). Its layout, run d1
+(`runs/closure_d1.rst`), was routed with no router violation and -4.2 ps of setup before the ECO, but its ECO
+stage stopped on port skew: the sample port registers stood 48.2 ps before the register mean at SS, against a
+window of 44.65 ps, because the clock tree on the new netlist spreads 124.8 ps on global-route wires. Run d1
+has no final database, views or sign-off. The layout, views and figures below are run c7's, which holds the
+RTL before those two changes.
 
 **Run c7 is signed off**: `make signoff` on it ends **SIGNOFF PASS** (29 checks passed; lock, frozen, antenna,
 levels and faults not applicable), and every own check passes. Run c7 is the first built from a clean
@@ -37,7 +40,8 @@ and 2.01% on VSS).
 
 ## Targets and results
 
-Figures are from run c7: the clean build of commit `f45f2df`, with its ECO database taken through the stage
+Figures are from run c7, of the RTL of release 2.1 (the bench figures hold for this commit's RTL too, from its
+function run): the clean build of commit `f45f2df`, with its ECO database taken through the stage
 `7_eco_hold` of `ebc2e88` and the stages after it, and `make signoff` on that build at commit `c0be661`
 (recorded in `runs/closure_c7.rst`). Run c8, `make signoff` from a clean checkout of `aac753b`, gave every
 figure and item of the sign-off the same again (`runs/closure_c8.rst`); `runs/signoff.csv` holds run c8's
@@ -76,8 +80,8 @@ in `runs/closure_c2.rst`. The runs are listed in `runs/README.rst`.
 ## Status
 
 Closed: the specification, the reference model and its tests, the RTL at full size, the testbench (every run
-bit-exact against the model), coverage and mutants, and the back end in make from synthesis to the views.
-Run c7 passed every check of the sign-off, SIGNOFF PASS with an empty pending list: timing in both modes at
+bit-exact against the model), coverage and mutants, on the RTL of this commit; and the back end in make from
+synthesis to the views, on the RTL of release 2.1. Run c7 (the RTL of release 2.1) passed every check of the sign-off, SIGNOFF PASS with an empty pending list: timing in both modes at
 every corner, clocks (clock slew at TT, port skew), electrical, the RTL proof on the final netlist, size,
 structure, crossings, placement, macros, grid, routing, static IR drop, DRC, LVS, power, the gate-level bench,
 corners, parasitics, constraints and the rebuilt views; and every own check passed. The review table
@@ -104,6 +108,12 @@ checks passed. Every netlist and database of the build, from synthesis through d
 dates, and the views equal the committed ones.
 
 Open or listed:
+- The RTL after release 2.1 (rows V24 and V25) is not laid out and signed off: run d1's ECO stage stopped on
+  port skew (`runs/closure_d1.rst`, which names what its tree needs). Run d1 also needed two flow mends that
+  every earlier netlist had not: the scan stage's slew repair may no longer size flops up (a slice register
+  overlapped its neighbour), and the tree stage walks the chains through split buffer trees.
+- The clock tree is balanced on placement estimates; on run d1's netlist global-route wires spread it to
+  124.8 ps (run c7: 101.7 ps), and none of six trials on those wires narrowed it usefully.
 - The stages from the tree to the ECO still read their SDC before their parasitics, so they time the ports
   against another reference register than the sign-off; in `shift`, even a session reading the parasitics
   first read another mean clock arrival than the sign-off (356.5 against 348.3 ps at SS), which is not
