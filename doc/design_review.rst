@@ -385,7 +385,8 @@ V24 and V25 at the block's ports after release 2.1.
        20,000 symbols at 6 dB per chain. One shift in stage 7; the RTL, the model and the cases changed together.
      - Bench run ``fmt_legacy`` (60 QAM legacy packets with BPSK legacy, HT, VHT and HE packets, 2% noise),
        which the old RTL fails, and ``fmt_stream``'s boundary packets at ``AQ - 2 AI`` of 1 and 0; model test
-       ``test_format_margin``.
+       ``test_format_margin``. The layout of the mended RTL (run d1) stopped at its ECO stage and is not
+       signed off: open.
    * - V25
      - ``tone_tready`` was still high at the third edge with ``rst_n`` sampled low, so a tone was taken there
        while the format detector's input stage was already in reset (12 of 12 resets).
@@ -394,4 +395,5 @@ V24 and V25 at the block's ports after release 2.1.
        the reset ``est_room`` keeps it low until the estimator has left its own reset, so its rise is unchanged.
        The interface description says which two edges can still take a tone and that it is lost.
      - Bench run ``rst_tready`` (12 resets of 4 to 8 cycles with a tone offered every cycle) and the check in
-       every run that ``tone_tready`` is low from the third edge of a reset; the old RTL fails both.
+       every run that ``tone_tready`` is low from the third edge of a reset; the old RTL fails both. Not
+       yet in a signed-off layout (run d1): open.

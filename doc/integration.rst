@@ -5,7 +5,9 @@ Integration notes
 models at SS and FF, the final Verilog netlist with scan, its SPEF and SDC, the scan chain order and the slice
 script. These notes give what the chip top must provide and what it can rely on. The figures are from run c7 (the
 routed design whose views are committed in ``views/``, recorded in ``runs/closure_c7.rst``) and from its sign-off
-run, which ended SIGNOFF PASS. Release 2.0 (tag ``v2.0``) carries run c6's views and these notes as they stood
+run, which ended SIGNOFF PASS. Run c7 holds the RTL of release 2.1: the format detector's QBPSK test and the
+tone port's ready in reset were changed after it (design review rows V24 and V25), and that RTL has no
+signed-off layout yet. Release 2.0 (tag ``v2.0``) carries run c6's views and these notes as they stood
 for run c6, and release 1.0 (tag ``v1.0``) run c2's.
 
 Outline and macros
