@@ -168,8 +168,8 @@ written), with an empty HOME, it took 767 s and passed 10 of 10 steps.
 
     make signoff
 
-It builds every result from the committed files (two hours from an empty build folder, 88 minutes of
-it in detailed routing on 8 threads), runs `signoff run signoff/he_acq.toml` in full, and then the
+It builds every result from the committed files (two hours from an empty build folder for run c7, 88
+minutes of it in detailed routing on 8 threads; run d1's detailed routing alone took 12,255 s), runs `signoff run signoff/he_acq.toml` in full, and then the
 own checks on the final database: floorplan, slice, utilization, SLVT share, clock skew and insertion at SS and
 FF, the reset simulation on the RTL and the final netlist, the scan shift simulation through every chain and
 its run on a broken chain, and the self-test. It prints each step's time and result; the step `signoff`
