@@ -161,8 +161,8 @@ through placement, `signoff run --early` on the placed database (constraints, ex
 endpoints, taps), the floorplan check (the fixed outline, aspect, macro places and orientation, channel keep-outs, pin
 sides and layers, supply layers, every supply pin on VDD or VSS, scan chains), the slice check, the four-state
 reset simulation of the RTL, the SLVT share of the placement, and the self-test that plants a fault for each own
-check. CI calls it from `.ci/run`. From a clean clone of commit `a61adf9` (run c8's record, before this line was
-written), with an empty HOME, it took 767 s and passed 10 of 10 steps.
+check. CI calls it from `.ci/run`. From a clean clone of commit `32f2f52` (the mended RTL; the commits after it
+change documents only), with an empty HOME, it took 1,774 s and passed 10 of 10 steps.
 
 ## Sign-off
 
