@@ -88,8 +88,20 @@ Settings by stage
   of hold at FF then gets a BUFx2 of its own: a scan input fed straight from a register on another leaf
   has no cell to take a margin, and run c4 read +11.2 ps there and -1.7 ps once routed. Run c5 used 18 ps
   (2,623 buffers, and utilization over the plan); against its sign-off, unbuffered scan inputs moved by
-  -8.5 ps at worst, so run c6 uses 15 ps (308 buffers). Detailed routing
-  then runs on 8 threads.
+  -8.5 ps at worst, so run c6 uses 15 ps (308 buffers).
+- Port skew: the committed plan ``flow/he_acq/skew_plan.txt`` moves clock inputs on the global-route database
+  and puts BUFx2 hold buffers before scan inputs, and the touched nets are routed again globally. The plan is
+  written by ``make skew-plan`` (``flow/skew_plan.tcl``, not in the chain) from a routed, extracted database
+  at SS: port registers more than 38.65 ps from the register mean move to a nearby clock net, free registers
+  as a group to the free leaf net within 25 um whose registers stand within 38.65 ps of the mean and nearest
+  their own arrival, registers behind a clock gate with every gate on that gate's clock input net, whose
+  input moves to the free tree net within 60 um that brings the farthest port register nearest 28.65 ps of
+  the mean (1 ps/um of wire counted), with a BUFx2 before each scan input outside the moved subtrees that a
+  register inside them feeds. Run d1's routed tree had port registers from -48.2 to +71.9 ps at SS, and the
+  plan from it moves 13 registers and two capture gates (runs/closure_d2.rst). Moves on the routed database
+  with only the touched nets routed again were tried first: the router's first iteration read 1,296,909
+  violations at 30% of the design, with and without the guides of the untouched nets, and was stopped.
+  Detailed routing then runs on 12 threads (run d1, on 8: 12,255 s, peak 35.7 GB).
 - ECO: on the extracted routed design at SS, cells on failing setup paths and drivers over the slew limit take
   their SLVT twins, which have the same footprint, so no wire changes; slice registers among them too. A faster cell shortens hold paths too
   (in a trial at SS on run c2's global-route database, 548 swaps took hold from +14.0 to -16.5 ps), so a guard

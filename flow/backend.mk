@@ -5,7 +5,7 @@ VIEWS := $(FLOW)/views
 GDS_DIR := $(FLOW)/gds
 KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: scan scan-sim scan-sim-broken cts route eco final gds views
+.PHONY: scan scan-sim scan-sim-broken cts route eco final gds views skew-plan skew-plan-commit
 
 scan: $(FLOW)/4_scan.odb
 cts: $(FLOW)/5_cts.odb
@@ -48,7 +48,19 @@ $(FLOW)/6_hold_func.odb: $(FLOW)/6_groute.odb flow/route_hold.tcl $(FUNC_SDC)
 $(FLOW)/6_hold.odb: $(FLOW)/6_hold_func.odb flow/route_hold.tcl $(SHIFT_SDC)
 	MODE=shift $(OPENROAD) flow/route_hold.tcl 2>&1 | tee $(FLOW)/logs/6_hold.log | grep -E "RSZ-006|^time|^shift|Error"
 
-$(FLOW)/7_route.odb: $(FLOW)/6_hold.odb flow/detail_route.tcl
+# Port skew: the clock input moves and hold buffers of the committed plan, made before detailed routing.
+$(FLOW)/6_skew.odb: $(FLOW)/6_hold.odb flow/skew_apply.tcl flow/he_acq/skew_plan.txt $(FUNC_SDC)
+	$(OPENROAD) flow/skew_apply.tcl 2>&1 | tee $(FLOW)/logs/6_skew.log | grep -E "^skew_apply|^time|Error"
+
+# The plan is written from the routed database present (not in the chain, and not rebuilt for it):
+# make skew-plan, then skew-plan-commit.
+skew-plan:
+	$(OPENROAD) flow/skew_plan.tcl 2>&1 | tee $(FLOW)/logs/skew_plan.log | grep -E "^skew_plan|^time|Error"
+
+skew-plan-commit:
+	cp $(FLOW)/reports/skew_plan.txt flow/he_acq/skew_plan.txt
+
+$(FLOW)/7_route.odb: $(FLOW)/6_skew.odb flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW)/logs/7_route.log | grep -E "DRT-0199|^time|Error"
 
 # ECO
