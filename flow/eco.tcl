@@ -84,7 +84,9 @@ set block [ord::get_db_block]
 # routed, run c5's event data registers stood 58.1 ps after the mean at SS (45.1 ps at TT) against 44.65.
 # While the latest port register stands more than port_target after the mean, the lowest buffer of its clock
 # path that is still LVT takes its SLVT twin (same footprint, no wire changes), about 4 ps earlier each.
-# The tree's arrivals are read again after each swap; the earliest port register is reported.
+# The tree's arrivals are read again after each swap; the earliest port register is reported. Up to 24
+# swaps: run d2, whose skew stage had hung two capture gates on the net that also feeds the estimate output
+# gate, needed 12 on that gate's subtree and still stood at +44.1 ps.
 source flow/he_acq/clock_procs.tcl
 set period [get_property [get_clocks clk] period]
 set port_window [expr {0.05 * $period}]
@@ -115,7 +117,7 @@ proc port_extremes {} {
     return [list $late $late_pin $early $early_pin]
 }
 set clock_swaps 0
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 24} {incr round} {
     lassign [port_extremes] late late_pin early early_pin
     puts [format "eco: port registers %.1f to +%.1f ps of the mean at SS (%s, %s)" $early $late $early_pin $late_pin]
     if {$late <= $port_target} break

@@ -111,6 +111,9 @@ and the port registers among them move with their leaves. What the next run need
   each gate alone made the spread wider, so both move together or the tree is built with them as sinks of
   known delay.
 
+Run d2 (``closure_d2.rst``) goes on from run d1's global-route database: a plan read from run d1's routed
+wires moves the outlying port registers' clock inputs before the design is routed again.
+
 Not run or not checked
 ----------------------
 
