@@ -8,8 +8,8 @@ the specification, and rows U1 and U2 came from the checks of the first routed r
 misses of the first routed run's sign-off, by class, and the last column names the run that closed each or
 what still stands. Rows V10 and V11 are the two misses of run c2's sign-off, rows V12 and V13 were
 found in run c3, rows V14 and V15 in run c4, row V16 in run c4's record afterwards, rows V17 to V19 in
-run c5, row V20 in run c6, rows V21 and V22 in the first clean build (run c7a), row V23 in run c7, and rows
-V24 and V25 at the block's ports after release 2.1.
+run c5, row V20 in run c6, rows V21 and V22 in the first clean build (run c7a), row V23 in run c7, rows
+V24 and V25 at the block's ports after release 2.1, and row V26 in run d1, the first layout of that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +397,17 @@ V24 and V25 at the block's ports after release 2.1.
      - Bench run ``rst_tready`` (12 resets of 4 to 8 cycles with a tone offered every cycle) and the check in
        every run that ``tone_tready`` is low from the third edge of a reset; the old RTL fails both. Not
        yet in a signed-off layout (run d1): open.
+   * - V26
+     - Run d1's routed tree left port registers outside the window of 5% of the period (44.65 ps) at SS: four
+       sample registers at -48.2 ps, nine event data registers at +68.0 ps on a leaf fed from another leaf's
+       net, and a scan chain head among the ``g_pair[1]`` capture words at +71.9 ps. The ECO stage can only
+       make late registers earlier, by SLVT twins, and stopped.
+     - high
+     - A port skew stage before detailed routing makes a committed plan, written from a routed and extracted
+       database by ``flow/skew_plan.tcl``: free port registers move as a group to a nearby leaf whose
+       registers stand inside the window, gated ones with their gates' clock inputs, with a BUFx2 before each
+       scan input that leaves a moved subtree. The ECO stage's bound on its clock swaps went from 12 to 24.
+     - Run d2 (``runs/closure_d2.rst``): port registers -27.5 to +46.3 ps routed, -27.3 to +35.1 ps after
+       19 swaps in the ECO stage; the sign-off's port skew is in the record. The moved gates slowed the
+       estimate output gate's feed, and the ``clk`` skew at SS reads 105.9 ps against 100 ps in the own
+       check (run d1 routed: 125.2 ps): open.

@@ -8,8 +8,9 @@ those of run c2 in ``closure_c2.rst``, those of run c3 in ``closure_c3.rst``, th
 failed on a loop in its clock tree, in ``closure_c4.rst``, those of run c5 in ``closure_c5.rst``, those of run c6, the first to end SIGNOFF PASS, in
 ``closure_c6.rst``, those of run c7, the first built from a clean checkout, and of run c7a in ``closure_c7.rst``, and those of
 run c8, ``make signoff`` from a clean checkout of release 2.1, which rebuilt run c7's databases byte for byte, in
-``closure_c8.rst``, and those of run d1, the first layout of the RTL after release 2.1, whose ECO stage stopped
-on port skew, in ``closure_d1.rst``. Run c2's hold at global route is after the hold repair on routed
+``closure_c8.rst``, those of run d1, the first layout of the RTL after release 2.1, whose ECO stage stopped
+on port skew, in ``closure_d1.rst``, and those of run d2, run d1 with the port skew stage and routed again,
+in ``closure_d2.rst``. Run c2's hold at global route is after the hold repair on routed
 wires, in a session of both corners.
 
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
@@ -56,6 +57,8 @@ c8     clean checkout (PASS)       20     +5.9        0            +1.0    0    
 d1     placement                   20     -14.1       -68.6        n/a     n/a         n/a    not read      ``closure_d1.rst``
 d1     global route (after tree)   20     -28.4       -47.6        +5.4    0           n/a    not read      ``closure_d1.rst``
 d1     detail route (ECO stopped)  20     -4.2        -8.3         +6.3    0           0      not read      ``closure_d1.rst``
+d2     detail route (extracted)    20     -9.0        -20.3        +6.3    0           0      not read      ``closure_d2.rst``
+d2     final (sign-off running)    20     +2.6        0            +6.6    0           0      not read      ``closure_d2.rst``
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
 
 Area is in the run records. The choice of ``LANES`` is recorded in ``synth_lanes.rst``.

@@ -6,15 +6,18 @@ packet format from the FFT's tones of L-SIG and the two symbols after it, and tu
 smoothed 2x2 channel estimates that the equalizer reads. It is one flat block on ASAP7 with ten SRAM macros,
 aimed at 1.12 GHz (893 ps) at the SS corner with 5% OCV.
 
-**The RTL at this commit has no signed-off layout.** Two faults at the tone port were mended in the format
-detector after release 2.1 (review rows V24 and V25): legacy packets at 12 Mb/s and above were decided HT or
-VHT, and `tone_tready` was still high at the third edge of `rst_n`. The function is closed on the new RTL
-(`signoff run --only lock,design,bench,coverage,mutants`: all five groups pass). Its layout, run d1
-(`runs/closure_d1.rst`), was routed with no router violation and -4.2 ps of setup before the ECO, but its ECO
-stage stopped on port skew: the sample port registers stood 48.2 ps before the register mean at SS, against a
-window of 44.65 ps, because the clock tree on the new netlist spreads 124.8 ps on global-route wires. Run d1
-has no final database, views or sign-off. The layout, views and figures below are run c7's, which holds the
-RTL before those two changes.
+**The RTL at this commit has a layout, run d2, whose sign-off is given below; one own check fails on it.**
+Two faults at the tone port were mended in the format detector after release 2.1 (review rows V24 and V25):
+legacy packets at 12 Mb/s and above were decided HT or VHT, and `tone_tready` was still high at the third
+edge of `rst_n`. The function is closed on the new RTL (`signoff run --only
+lock,design,bench,coverage,mutants`: all five groups pass). Its first layout, run d1 (`runs/closure_d1.rst`),
+stopped at the ECO stage on port skew (row V26). Run d2 (`runs/closure_d2.rst`) adds a port skew stage that
+moves clock inputs before detailed routing, by a plan written from run d1's routed wires, and routes again:
+its port registers stand -27.3 to +35.1 ps from the register mean at SS after the ECO (window 44.65 ps).
+On run d2 the sign-off run on it (`signoff run --record`) was still running when this was committed: every group finished by then passed (lock, rebuilt, design, size, structure, equiv, bench, placement, crossings, coverage, grid, lvs, power, rtl, electrical, parasitics, slack with 36 of 36 items, corners, macros, gatesim), and the rest, the port skew among them, had no verdict yet, so run d2 is not signed off. The own clock skew check fails on run d2: `clk` spreads 105.9 ps at SS (304.4 to 410.3 ps)
+against its limit of 100 ps (run d1 routed: 125.2 ps). The table below, the pictures in `doc/` excepted, still
+gives run c7's figures, of the RTL before the two changes; the views in `views/` and the pictures are run
+d2's.
 
 **Run c7 is signed off**: `make signoff` on it ends **SIGNOFF PASS** (29 checks passed; lock, frozen, antenna,
 levels and faults not applicable), and every own check passes. Run c7 is the first built from a clean
@@ -31,10 +34,10 @@ off.
 
 ![Routed he_acq](doc/layout_units.png)
 
-The routed design of run c7, cells coloured by unit: the eight estimate macros in two tiers on the east side,
+The routed design of run d2, cells coloured by unit: the eight estimate macros in two tiers on the east side,
 the tone and lag SRAMs on the west edge, the correlator's slice columns in the south-west, and the pins by
 interface. The M8 and M9 grid with the 24 feed points a rail is `doc/layout_power.png` and the congestion at
-global route `doc/layout_congestion.png` (run c7's; the grid picture is unchanged since run c6); the static drop maps
+global route `doc/layout_congestion.png` (run d2's, whose global route is run d1's); the static drop maps
 `doc/ir_c2_VDD.png` and `doc/ir_c2_VSS.png` are run c2's (run c7 has the same grid; its sign-off reads 2.67% on VDD
 and 2.01% on VSS).
 
@@ -108,12 +111,20 @@ checks passed. Every netlist and database of the build, from synthesis through d
 dates, and the views equal the committed ones.
 
 Open or listed:
-- The RTL after release 2.1 (rows V24 and V25) is not laid out and signed off: run d1's ECO stage stopped on
-  port skew (`runs/closure_d1.rst`, which names what its tree needs). Run d1 also needed two flow mends that
-  every earlier netlist had not: the scan stage's slew repair may no longer size flops up (a slice register
-  overlapped its neighbour), and the tree stage walks the chains through split buffer trees.
-- The clock tree is balanced on placement estimates; on run d1's netlist global-route wires spread it to
-  124.8 ps (run c7: 101.7 ps), and none of six trials on those wires narrowed it usefully.
+- Run d2, the layout of the RTL after release 2.1 (rows V24 to V26): not signed off (its sign-off run had no verdict when this was committed); the own clock skew
+  check fails at SS (105.9 ps against 100 ps). Its tree is balanced on placement estimates, and on run d1's
+  netlist global-route wires spread it to 124.8 ps (run c7: 101.7 ps); none of six trials on those wires
+  narrowed it usefully. The skew stage's capture gates, moved 31.6 ps earlier, added load to the net that
+  feeds the estimate output gate, whose registers then took 19 SLVT swaps in the ECO stage.
+- The skew stage's plan (`flow/he_acq/skew_plan.txt`) was written from run d1's routed database and names
+  that netlist's cells and nets; another netlist needs `make skew-plan` on its own routed database first.
+- Moving clock inputs on the routed database with incremental detailed routing did not work: the router's
+  first iteration read 1,296,909 violations at 30% of the design, on a database that had routed with none, and
+  both tries were stopped (`runs/closure_d2.rst`). The cause was not found; the moves are made before
+  detailed routing instead, which costs a whole detailed route (10,417 s on 12 threads).
+- Run d1 needed two flow mends that every earlier netlist had not: the scan stage's slew repair may no
+  longer size flops up (a slice register overlapped its neighbour), and the tree stage walks the chains
+  through split buffer trees.
 - The stages from the tree to the ECO still read their SDC before their parasitics, so they time the ports
   against another reference register than the sign-off; in `shift`, even a session reading the parasitics
   first read another mean clock arrival than the sign-off (356.5 against 348.3 ps at SS), which is not
@@ -143,7 +154,7 @@ Open or listed:
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the Tcl flow on Yosys and OpenROAD, with the block's setup, floorplan, slice and clock files |
 | `signoff/` | sign-off configuration and the pending list |
-| `views/` | the hand-off LEF, Liberty at SS and FF and SDC of run c7, written by `make views-commit` |
+| `views/` | the hand-off LEF, Liberty at SS and FF and SDC of run d2, written by `make views-commit` |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
