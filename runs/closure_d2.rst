@@ -82,9 +82,9 @@ Sign-off
 ``signoff run signoff/he_acq.toml -j 8 --record`` on run d2's final database, started once its views were
 copied to ``views/``, beside the own checks. When this record was written it had passed every group that had
 finished: lock, rebuilt, design, size, structure, equiv, bench (15 of 15), placement, crossings, coverage,
-grid, lvs, power, rtl, electrical, parasitics, slack (36 of 36), corners, macros and gatesim. The rest, the
-clocks group with the port skew among them, routing, IR drop and DRC, had no verdict yet, so run d2 is not
-signed off in this record.
+grid, lvs, power, rtl, electrical, parasitics, slack (36 of 36), corners, macros, gatesim, ir, exceptions,
+constrained, clocks (13 of 13, the port skew among them) and sdc. Routing, DRC (84 of 98 windows done) and
+the record had no verdict yet, so run d2 is not signed off in this record.
 
 Own checks
 ----------

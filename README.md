@@ -14,7 +14,7 @@ lock,design,bench,coverage,mutants`: all five groups pass). Its first layout, ru
 stopped at the ECO stage on port skew (row V26). Run d2 (`runs/closure_d2.rst`) adds a port skew stage that
 moves clock inputs before detailed routing, by a plan written from run d1's routed wires, and routes again:
 its port registers stand -27.3 to +35.1 ps from the register mean at SS after the ECO (window 44.65 ps).
-On run d2 the sign-off run on it (`signoff run --record`) was still running when this was committed: every group finished by then passed (lock, rebuilt, design, size, structure, equiv, bench, placement, crossings, coverage, grid, lvs, power, rtl, electrical, parasitics, slack with 36 of 36 items, corners, macros, gatesim), and the rest, the port skew among them, had no verdict yet, so run d2 is not signed off. The own clock skew check fails on run d2: `clk` spreads 105.9 ps at SS (304.4 to 410.3 ps)
+On run d2 the sign-off run on it (`signoff run --record`) was still running when this was committed: every group finished by then passed (lock, rebuilt, design, size, structure, equiv, bench, placement, crossings, coverage, grid, lvs, power, rtl, electrical, parasitics, slack with 36 of 36 items, corners, macros, gatesim, ir, exceptions, constrained, clocks with the port skew, sdc), and routing, DRC and the record had no verdict yet, so run d2 is not signed off. The own clock skew check fails on run d2: `clk` spreads 105.9 ps at SS (304.4 to 410.3 ps)
 against its limit of 100 ps (run d1 routed: 125.2 ps). The table below, the pictures in `doc/` excepted, still
 gives run c7's figures, of the RTL before the two changes; the views in `views/` and the pictures are run
 d2's.
