@@ -385,8 +385,8 @@ V24 and V25 at the block's ports after release 2.1, and row V26 in run d1, the f
        20,000 symbols at 6 dB per chain. One shift in stage 7; the RTL, the model and the cases changed together.
      - Bench run ``fmt_legacy`` (60 QAM legacy packets with BPSK legacy, HT, VHT and HE packets, 2% noise),
        which the old RTL fails, and ``fmt_stream``'s boundary packets at ``AQ - 2 AI`` of 1 and 0; model test
-       ``test_format_margin``. The layout of the mended RTL (run d1) stopped at its ECO stage and is not
-       signed off: open.
+       ``test_format_margin``. Run d2, the layout of the mended RTL, ends SIGNOFF PASS; its own clock
+       skew check fails (row V26).
    * - V25
      - ``tone_tready`` was still high at the third edge with ``rst_n`` sampled low, so a tone was taken there
        while the format detector's input stage was already in reset (12 of 12 resets).
@@ -395,8 +395,8 @@ V24 and V25 at the block's ports after release 2.1, and row V26 in run d1, the f
        the reset ``est_room`` keeps it low until the estimator has left its own reset, so its rise is unchanged.
        The interface description says which two edges can still take a tone and that it is lost.
      - Bench run ``rst_tready`` (12 resets of 4 to 8 cycles with a tone offered every cycle) and the check in
-       every run that ``tone_tready`` is low from the third edge of a reset; the old RTL fails both. Not
-       yet in a signed-off layout (run d1): open.
+       every run that ``tone_tready`` is low from the third edge of a reset; the old RTL fails both. Run d2
+       ends SIGNOFF PASS (row V26 for its open own check).
    * - V26
      - Run d1's routed tree left port registers outside the window of 5% of the period (44.65 ps) at SS: four
        sample registers at -48.2 ps, nine event data registers at +68.0 ps on a leaf fed from another leaf's
@@ -408,6 +408,6 @@ V24 and V25 at the block's ports after release 2.1, and row V26 in run d1, the f
        registers stand inside the window, gated ones with their gates' clock inputs, with a BUFx2 before each
        scan input that leaves a moved subtree. The ECO stage's bound on its clock swaps went from 12 to 24.
      - Run d2 (``runs/closure_d2.rst``): port registers -27.5 to +46.3 ps routed, -27.3 to +35.1 ps after
-       19 swaps in the ECO stage; the sign-off's port skew is in the record. The moved gates slowed the
+       19 swaps in the ECO stage; its sign-off passes the port skew (SIGNOFF PASS). The moved gates slowed the
        estimate output gate's feed, and the ``clk`` skew at SS reads 105.9 ps against 100 ps in the own
        check (run d1 routed: 125.2 ps): open.

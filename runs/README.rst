@@ -58,7 +58,7 @@ d1     placement                   20     -14.1       -68.6        n/a     n/a  
 d1     global route (after tree)   20     -28.4       -47.6        +5.4    0           n/a    not read      ``closure_d1.rst``
 d1     detail route (ECO stopped)  20     -4.2        -8.3         +6.3    0           0      not read      ``closure_d1.rst``
 d2     detail route (extracted)    20     -9.0        -20.3        +6.3    0           0      not read      ``closure_d2.rst``
-d2     final (sign-off running)    20     +2.6        0            +6.6    0           0      not read      ``closure_d2.rst``
+d2     final (sign-off, PASS)      20     +2.6        0            +6.3    0           0      not read      ``closure_d2.rst``
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
 
 Area is in the run records. The choice of ``LANES`` is recorded in ``synth_lanes.rst``.

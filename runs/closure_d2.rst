@@ -80,11 +80,11 @@ Sign-off
 --------
 
 ``signoff run signoff/he_acq.toml -j 8 --record`` on run d2's final database, started once its views were
-copied to ``views/``, beside the own checks. When this record was written it had passed every group that had
-finished: lock, rebuilt, design, size, structure, equiv, bench (15 of 15), placement, crossings, coverage,
-grid, lvs, power, rtl, electrical, parasitics, slack (36 of 36), corners, macros, gatesim, ir, exceptions,
-constrained, clocks (13 of 13, the port skew among them) and sdc. Routing, DRC (84 of 98 windows done) and
-the record had no verdict yet, so run d2 is not signed off in this record.
+copied to ``views/``, beside the own checks, took 3,363 s and ended **SIGNOFF PASS**: 29 passed (slack 36 of
+36, clocks 13 of 13 with the port skew, routing, DRC, LVS, IR, power, equiv, gatesim, bench 15 of 15 among
+them); frozen, antenna, levels, faults and record not applicable. Its figures, in ``runs/signoff.csv``:
+setup +2.586 ps and hold +6.308 ps, 60,522 timed endpoints, 727,460 um of wire, 69.936 mW, cell area
+14,021 um2 on a core of 46,547 um2.
 
 Own checks
 ----------
@@ -100,6 +100,6 @@ leaves are unchanged.
 Not run or not checked
 ----------------------
 
-- A run of ``make signoff`` from a clean checkout of this commit; run d2 was built in the working checkout
+- A run of ``make signoff`` from a clean checkout; run d2 was built in the working checkout
   from run d1's databases through ``6_hold``.
 - A clock skew under 100 ps at SS: the own check fails, and no change for it was tried in this run.

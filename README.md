@@ -6,7 +6,7 @@ packet format from the FFT's tones of L-SIG and the two symbols after it, and tu
 smoothed 2x2 channel estimates that the equalizer reads. It is one flat block on ASAP7 with ten SRAM macros,
 aimed at 1.12 GHz (893 ps) at the SS corner with 5% OCV.
 
-**The RTL at this commit has a layout, run d2, whose sign-off is given below; one own check fails on it.**
+**The RTL at this commit has a layout, run d2, which the sign-off passes; one own check fails on it.**
 Two faults at the tone port were mended in the format detector after release 2.1 (review rows V24 and V25):
 legacy packets at 12 Mb/s and above were decided HT or VHT, and `tone_tready` was still high at the third
 edge of `rst_n`. The function is closed on the new RTL (`signoff run --only
@@ -14,7 +14,7 @@ lock,design,bench,coverage,mutants`: all five groups pass). Its first layout, ru
 stopped at the ECO stage on port skew (row V26). Run d2 (`runs/closure_d2.rst`) adds a port skew stage that
 moves clock inputs before detailed routing, by a plan written from run d1's routed wires, and routes again:
 its port registers stand -27.3 to +35.1 ps from the register mean at SS after the ECO (window 44.65 ps).
-On run d2 the sign-off run on it (`signoff run --record`) was still running when this was committed: every group finished by then passed (lock, rebuilt, design, size, structure, equiv, bench, placement, crossings, coverage, grid, lvs, power, rtl, electrical, parasitics, slack with 36 of 36 items, corners, macros, gatesim, ir, exceptions, constrained, clocks with the port skew, sdc), and routing, DRC and the record had no verdict yet, so run d2 is not signed off. The own clock skew check fails on run d2: `clk` spreads 105.9 ps at SS (304.4 to 410.3 ps)
+On run d2, `signoff run --record` (3,363 s) ended **SIGNOFF PASS**: 29 passed; frozen, antenna, levels, faults and record not applicable; setup +2.59 ps, hold +6.31 ps, 69.94 mW (`runs/signoff.csv`). The own clock skew check fails on run d2: `clk` spreads 105.9 ps at SS (304.4 to 410.3 ps)
 against its limit of 100 ps (run d1 routed: 125.2 ps). The table below, the pictures in `doc/` excepted, still
 gives run c7's figures, of the RTL before the two changes; the views in `views/` and the pictures are run
 d2's.
@@ -111,8 +111,8 @@ checks passed. Every netlist and database of the build, from synthesis through d
 dates, and the views equal the committed ones.
 
 Open or listed:
-- Run d2, the layout of the RTL after release 2.1 (rows V24 to V26): not signed off (its sign-off run had no verdict when this was committed); the own clock skew
-  check fails at SS (105.9 ps against 100 ps). Its tree is balanced on placement estimates, and on run d1's
+- Run d2, the layout of the RTL after release 2.1 (rows V24 to V26): SIGNOFF PASS, but the own clock skew
+  check fails at SS (105.9 ps against 100 ps), and no clean-checkout `make signoff` of it was run. Its tree is balanced on placement estimates, and on run d1's
   netlist global-route wires spread it to 124.8 ps (run c7: 101.7 ps); none of six trials on those wires
   narrowed it usefully. The skew stage's capture gates, moved 31.6 ps earlier, added load to the net that
   feeds the estimate output gate, whose registers then took 19 SLVT swaps in the ECO stage.
