@@ -26,8 +26,8 @@ SIGNOFF FAIL on one hold path (-4.80 ps) and on views still committed from run c
 (`ebc2e88`) closed the hold path on that build, its views were committed (`c0be661`), and `make signoff`
 then passed. Run c8 then ran `make signoff` in an empty clone of release 2.1 (`aac753b`), with an empty
 HOME: it built every database of run c7 again byte for byte, detailed routing and the ECO included, and
-ended **SIGNOFF PASS** in 9,414 s with every own check passed (`runs/closure_c8.rst`). The views of run c7, equal to run c8's, are in
-`views/`. Release 2.1 (tag `v2.1`) is run c7; its release run
+ended **SIGNOFF PASS** in 9,414 s with every own check passed (`runs/closure_c8.rst`). Run c7's views equalled run c8's; the views now in
+`views/` are run d2's. Release 2.1 (tag `v2.1`) is run c7; its release run
 (`signoff run --release`) also ended SIGNOFF PASS, and its notes are `doc/release_2.1.rst`. Release 2.0 (tag
 `v2.0`) is run c6, also signed off (`doc/release_2.0.rst`). Release 1.0 (tag `v1.0`) is run c2, which was not signed
 off.
