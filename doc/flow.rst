@@ -17,10 +17,12 @@ clock tree     ``flow/cts.tcl``                 gate clones, tree, moves, leaf o
 hold           ``flow/hold.tcl``                hold repair at SS and FF, ``func`` then ``shift``: ``5_cts.odb``
 global route   ``flow/route.tcl``               routing guides and repair: ``6_groute.odb``
 routed hold    ``flow/route_hold.tcl``          hold repair on global-route wires, ``func`` then ``shift``: ``6_hold.odb``
+port skew      ``flow/skew_apply.tcl``          the committed plan's clock input moves and hold buffers: ``6_skew.odb``
 detail route   ``flow/detail_route.tcl``        ``7_route.odb``, router violations
 ECO guard      ``flow/eco_guard.tcl``           extraction, hold at FF, cells kept for hold: ``7_route.spef``
 ECO            ``flow/eco.tcl``                 SLVT twins on failing paths and slew drivers: ``7_eco.odb``
 scan hold      ``flow/eco_hold.tcl``            SLVT clock cells for the chains' first registers: ``7_eco_hold.odb``
+clock skew     ``flow/eco_skew.tcl``            SLVT clock cells for the latest registers: ``7_eco_skew.odb``
 final          ``flow/final.tcl``               fill, ``8_final.odb``, DEF, netlist, SDC, SPEF
 GDS            ``flow/backend.mk``              ``8_final.gds`` by KLayout from the DEF
 views          ``flow/views.tcl``               LEF, Liberty at SS and FF (one session each), netlist, SPEF, SDC
@@ -122,6 +124,15 @@ Settings by stage
   25 ps at SS, the lowest LVT buffer below its first register's clock gate, or the gate, takes its SLVT twin,
   if it drives at most 128 registers, each keeps 20 ps of setup, and every path from them to a register
   elsewhere keeps 20 ps of hold at SS (run c7: 9 cells; ``scan_in[7]`` -3.3 to +9.4 ps at SS).
+- Clock skew: the specification allows 100 ps between the earliest and the latest register arrival of
+  ``clk`` at SS. While the spread stands over 98 ps at SS, the latest register's clock path gives up its
+  highest LVT buffer or clock gate whose registers all stand within 12 ps of the latest, and which passes
+  three guards: every path into its registers from a register elsewhere keeps 8 ps of setup at SS (and a
+  gate's enable too); the ECO guard step read at least 12 ps of hold at FF on its registers' outputs, or did
+  not list them; every path from them to a register elsewhere keeps 15 ps of hold at SS. The cell takes its
+  SLVT twin (same footprint, no wire changes). The report steps of ``flow/eco_guard.tcl`` then read hold at
+  FF in both modes on the new database. The earliest registers are not made later, since that would need new
+  wires.
 - Slew on routed wires (``make eco-route``, not in the chain): ``repair_design`` on the extracted wires with
   the case on ``scan_en`` lifted, every other cell locked, and the wires of the touched nets and of the cells
   within 2 um of a new cell removed and routed again. On run c3 the detailed route stopped twice with

@@ -10,7 +10,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 scan: $(FLOW)/4_scan.odb
 cts: $(FLOW)/5_cts.odb
 route: $(FLOW)/7_route.odb
-eco: $(FLOW)/7_eco_hold.odb
+eco: $(FLOW)/7_eco_skew.odb
 final: $(FLOW)/8_final.odb
 gds: $(FLOW)/8_final.gds
 views: $(VIEWS)/he_acq_SS.lib $(VIEWS)/he_acq_FF.lib
@@ -84,6 +84,16 @@ $(FLOW)/7_eco_hold.odb: $(FLOW)/7_eco.odb $(FLOW)/7_route.spef $(FLOW)/reports/7
 	    flow/eco_hold.tcl flow/he_acq/clock_procs.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(FLOW)/logs/7_eco_hold.log | grep -E "^eco_hold|^time|Error"
 
+# Clock skew at SS: the latest registers' clock buffers and gates take their SLVT twins, guarded for setup
+# and hold; the report steps read hold at FF in both modes afterwards.
+$(FLOW)/7_eco_skew.odb: $(FLOW)/7_eco_hold.odb $(FLOW)/7_route.spef $(FLOW)/reports/7_eco.hold_guard.txt \
+	    flow/eco_skew.tcl flow/he_acq/clock_procs.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/eco_skew.tcl 2>&1 | tee $(FLOW)/logs/7_eco_skew.log | grep -E "^eco_skew|^time|Error"
+	for mode in func shift; do \
+	    STEP=skew MODE=$$mode $(OPENROAD) flow/eco_guard.tcl 2>&1 | tee $(FLOW)/logs/7_eco_skew_ff_$$mode.log | \
+	        grep -E "^eco_guard|Error"; \
+	done
+
 # REPAIR ON ROUTED WIRES (not in the chain)
 # What the swaps leave, setup at SS, hold at FF on scan inputs and slew, gets new or resized cells, and the
 # touched nets are routed again. On run c3 the router stopped twice here with DRT-1231 (no access point on
@@ -97,7 +107,7 @@ $(FLOW)/7_fix.odb: $(FLOW)/7_eco.odb $(FLOW)/7_route.spef flow/eco_route.tcl flo
 	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW)/logs/7_fix.log | grep -E "^eco_route|DRT-0199|^time|Error"
 
 # FINAL DATABASE
-$(FLOW)/8_final.odb $(FLOW)/8_final.def $(FLOW)/8_final.v $(FLOW)/8_final.spef &: $(FLOW)/7_eco_hold.odb flow/final.tcl
+$(FLOW)/8_final.odb $(FLOW)/8_final.def $(FLOW)/8_final.v $(FLOW)/8_final.spef &: $(FLOW)/7_eco_skew.odb flow/final.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW)/logs/8_final.log | grep -E "^time|worst slack|tns|LVT|Design area|Error"
 
 # GDS

@@ -4,10 +4,11 @@ source flow/common.tcl
 # STEP guard (func): extracts the routed design, writes its SPEF for the ECO stage, and lists each cell with
 #   an output within hold_guard of a hold miss at FF, so that the ECO stage leaves it out.
 # STEP report (MODE func or shift): hold at FF after the ECO stage, on the same wires.
+# STEP skew (MODE func or shift): the same after the clock skew stage.
 set step $::env(STEP)
 set mode [expr {$step eq "guard" ? "func" : $::env(MODE)}]
 set hold_guard 20.0
-open_stage [dict get {guard 7_route report 7_eco} $step] FF
+open_stage [dict get {guard 7_route report 7_eco skew 7_eco_skew} $step] FF
 set ::clock_tree_built 1
 read_sdc constraints/he_acq_$mode.sdc
 set_parasitics

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage 7_eco_hold SS
+open_stage 7_eco_skew SS
 set ::clock_tree_built 1
 read_sdc constraints/he_acq_func.sdc
 set_parasitics
