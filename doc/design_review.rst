@@ -9,7 +9,8 @@ misses of the first routed run's sign-off, by class, and the last column names t
 what still stands. Rows V10 and V11 are the two misses of run c2's sign-off, rows V12 and V13 were
 found in run c3, rows V14 and V15 in run c4, row V16 in run c4's record afterwards, rows V17 to V19 in
 run c5, row V20 in run c6, rows V21 and V22 in the first clean build (run c7a), row V23 in run c7, rows
-V24 and V25 at the block's ports after release 2.1, and row V26 in run d1, the first layout of that RTL.
+V24 and V25 at the block's ports after release 2.1, row V26 in run d1, the first layout of that RTL, and
+row V27 in run d2.
 
 .. list-table::
    :header-rows: 1
@@ -409,5 +410,18 @@ V24 and V25 at the block's ports after release 2.1, and row V26 in run d1, the f
        scan input that leaves a moved subtree. The ECO stage's bound on its clock swaps went from 12 to 24.
      - Run d2 (``runs/closure_d2.rst``): port registers -27.5 to +46.3 ps routed, -27.3 to +35.1 ps after
        19 swaps in the ECO stage; its sign-off passes the port skew (SIGNOFF PASS). The moved gates slowed the
-       estimate output gate's feed, and the ``clk`` skew at SS reads 105.9 ps against 100 ps in the own
-       check (run d1 routed: 125.2 ps): open.
+       estimate output gate's feed, and the ``clk`` skew at SS read 105.9 ps against 100 ps in the own
+       check (run d1 routed: 125.2 ps), row V27.
+   * - V27
+     - Run d2's final database spread ``clk`` over 105.9 ps at SS (304.4 to 410.3 ps) against the
+       specification's 100 ps: 306 registers behind clock gates stood after 400 ps, most below the tree's
+       delay buffer ``delaybuf_0_clk``, and 8 sample front registers on two leaves before 307 ps.
+     - medium
+     - A clock skew stage after the scan input hold stage (``flow/eco_skew.tcl``): while the spread stands
+       over 98 ps, the latest register's highest LVT clock buffer or gate whose registers all stand within
+       12 ps of the latest takes its SLVT twin, with no wire change, if paths into its registers from
+       elsewhere keep 8 ps of setup at SS and paths out of them keep 12 ps of hold at FF (ECO guard list)
+       and 15 ps at SS. The early registers are left, since making them later needs new wires.
+     - Run d3 (``runs/closure_d3.rst``): 12 swaps; the own check on the final database reads 97.7 ps at SS
+       (304.4 to 402.1 ps) and 69.7 ps at FF; hold at FF +6.3 and +6.6 ps and setup +2.59 ps unchanged.
+       Its sign-off ends SIGNOFF PASS, and all nine own checks pass.

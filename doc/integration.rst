@@ -3,12 +3,12 @@ Integration notes
 
 ``he_acq`` is a hard block with one instance on the chip. It is delivered as GDS, an abstract LEF, Liberty
 models at SS and FF, the final Verilog netlist with scan, its SPEF and SDC, the scan chain order and the slice
-script. These notes give what the chip top must provide and what it can rely on. The figures are from run c7 (the
-routed design whose views are committed in ``views/``, recorded in ``runs/closure_c7.rst``) and from its sign-off
-run, which ended SIGNOFF PASS. Run c7 holds the RTL of release 2.1: the format detector's QBPSK test and the
-tone port's ready in reset were changed after it (design review rows V24 and V25), and that RTL has no
-signed-off layout yet. Release 2.0 (tag ``v2.0``) carries run c6's views and these notes as they stood
-for run c6, and release 1.0 (tag ``v1.0``) run c2's.
+script. These notes give what the chip top must provide and what it can rely on. The figures are from run d3 (the
+routed design whose views are committed in ``views/``, recorded in ``runs/closure_d3.rst``) and from its sign-off
+run, which ended SIGNOFF PASS. Run d3 holds the RTL after release 2.1, with the format detector's QBPSK test
+and the tone port's ready in reset mended (design review rows V24 and V25), and is not released. Release 2.1
+(tag ``v2.1``) carries run c7's views and these notes as they stood for run c7, release 2.0 (tag ``v2.0``)
+run c6's, and release 1.0 (tag ``v1.0``) run c2's.
 
 Outline and macros
 ------------------
@@ -115,24 +115,24 @@ the Liberty models):
 ==============================================  ================  ================
 figure                                          SS                FF
 ==============================================  ================  ================
-``clk`` registers, earliest to latest           311.7 to 387.1    189.9 to 252.1
-``clk`` skew                                    75.4              62.3
-``aclk`` registers, earliest to latest          320.7 to 338.2    184.2 to 194.1
-``aclk`` skew                                   17.5              9.9
-Liberty clock tree path, min to max (rise)      222.4 to 373.8    143.1 to 249.5
-mean ``clk`` arrival at the port registers      329.6             204.9
-mean ``aclk`` arrival at the port registers     306.6             179.7
+``clk`` registers, earliest to latest           304.4 to 402.1    191.7 to 261.5
+``clk`` skew                                    97.7              69.7
+``aclk`` registers, earliest to latest          317.8 to 334.0    183.5 to 193.3
+``aclk`` skew                                   16.2              9.8
+Liberty clock tree path, min to max (rise)      215.2 to 393.6    147.8 to 259.5
+mean ``clk`` arrival at the port registers      336.9             211.3
+mean ``aclk`` arrival at the port registers     305.7             179.4
 ==============================================  ================  ================
 
 Times are in ps. The first four rows include a BUFx4 driving the clock pin, as the sign-off constraints
 model it. The Liberty models and the last two rows do not, because the top's own tree drives the pin.
 
-The top must balance its tree to the block's clock pin by the mean arrival at the port registers: 329.6 ps at
-SS and 204.9 ps at FF from the pin to the registers. The Liberty models carry the clock tree path as
+The top must balance its tree to the block's clock pin by the mean arrival at the port registers: 336.9 ps at
+SS and 211.3 ps at FF from the pin to the registers. The Liberty models carry the clock tree path as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, and a top that balances by those instead
-balances to the latest register (373.8 ps at SS), 44 ps after the port registers. The sign-off reads the
-port registers within 37.8 ps of the mean at SS, 29.2 ps at TT and 25.1 ps at FF, against a window of
-44.65 ps. The worst clock slew at a register clock pin is 24.9 ps at TT.
+balances to the latest register (393.6 ps at SS), 57 ps after the port registers. The sign-off reads the
+port registers within 35.2 ps of the mean at SS, 29.9 ps at TT and 27.4 ps at FF, against a window of
+44.65 ps. The worst clock slew at a register clock pin is 25.0 ps at TT.
 
 Resets and power-on
 -------------------
@@ -191,14 +191,14 @@ over the whole block.
 The block's static IR drop is judged with 24 feed points a rail on its M9 straps, on a 48 um by 50 um array
 centred on the core that stands for the chip's contacts to the block: VDD at x = 19.68, 67.68, 115.68 and
 163.68 um, VSS 3.6 um west of each, at y = 8.245 to 258.245 um every 50 um, so that no point of the core lies
-more than about 25 um from a feed column or row. With that array, on the workload at TT, the drop in run c7 is
-2.67% on VDD (18.7 mV, worst at the lag SRAM on the west edge) and 2.01% on VSS (14.1 mV). The chip's own drop
+more than about 25 um from a feed column or row. With that array, on the workload at TT, the drop in run d3 is
+2.92% on VDD (20.4 mV, worst at x = 19.4, y = 111.0 um on the west side) and 1.95% on VSS (13.7 mV). The chip's own drop
 down to these points adds to the block's, so the chip's share is what remains of the 3% per rail.
 
 The static drop maps ``doc/ir_c2_VDD.png`` and ``doc/ir_c2_VSS.png`` are run c2's pictures (2.67% and 2.03%).
 Run c2 was built on the same grid, with its north estimate tier still flush with the top of the core.
 
-Power on the workload run at TT and 1.12 GHz is 69.90 mW, of which 8.65 mW is in the clock tree and 1.46 mW is
+Power on the workload run at TT and 1.12 GHz is 69.95 mW, of which 8.64 mW is in the clock tree and 1.48 mW is
 leakage. The macros are counted at 1.2 mW per 256x128 and 0.5 mW per 128x64 macro, because the fakeram views
 carry no power, so the figure is an estimate.
 
@@ -240,30 +240,30 @@ shortest clock-to-output less the mean arrival for an output. Times are in ps.
 ======================  ===  =====  ======  ======  ========  ============================  =====  =====
 interface               dir  ports  budget  corner  mean clk  Liberty                       setup  hold
 ======================  ===  =====  ======  ======  ========  ============================  =====  =====
-samples                 in   49     360     SS      329.6     setup 1.4                     202.0  88.5
-samples                 in   49     360     FF      204.9     setup -28.6                   356.7  47.5
-tones                   in   86     400     SS      329.6     setup -154.4                  317.8  104.9
-tones                   in   86     400     FF      204.9     setup -112.9                  401.0  53.1
-tones                   out  4      400     SS      329.6     clk to out 597.1              225.5  160.9
-tones                   out  4      400     FF      204.9     clk to out 335.4              362.5  89.2
-estimate port           in   12     445     SS      329.6     setup -160.3                  278.7  99.4
-estimate port           in   12     445     FF      204.9     setup -117.2                  360.3  47.0
-estimate port           out  128    445     SS      329.6     clk to out 542.4              235.2  148.1
-estimate port           out  128    445     FF      204.9     clk to out 311.6              341.3  80.4
-events                  in   1      400     SS      329.6     setup 46.6                    116.8  118.7
-events                  in   1      400     FF      204.9     setup 27.3                    260.8  76.8
-events                  out  65     400     SS      329.6     clk to out 682.6              140.0  168.8
-events                  out  65     400     FF      204.9     clk to out 377.6              320.3  90.3
-AXI4-Lite               in   66     890     SS      306.6     no arc
-AXI4-Lite               in   66     890     FF      179.7     no arc
-AXI4-Lite               out  41     890     SS      306.6     no arc
-AXI4-Lite               out  41     890     FF      179.7     no arc
-reset and clock enable  in   2      446     SS      329.6     setup -153.7                  271.1  127.2
-reset and clock enable  in   2      446     FF      204.9     setup -114.8                  356.9  61.3
-scan                    in   13     446     SS      329.6     setup -150.9 (3 without arc)  268.3  63.8
-scan                    in   13     446     FF      204.9     setup -96.0 (3 without arc)   338.1  38.5
-scan                    out  12     446     SS      329.6     no arc
-scan                    out  12     446     FF      204.9     no arc
+samples                 in   49     360     SS      336.9     setup -7.1                    203.2  81.5
+samples                 in   49     360     FF      211.3     setup -34.4                   356.1  49.9
+tones                   in   86     400     SS      336.9     setup -163.1                  319.2  97.4
+tones                   in   86     400     FF      211.3     setup -117.6                  399.3  53.8
+tones                   out  4      400     SS      336.9     clk to out 580.0              249.9  199.0
+tones                   out  4      400     FF      211.3     clk to out 334.5              369.8  106.3
+estimate port           in   12     445     SS      336.9     setup -153.6                  264.7  124.9
+estimate port           in   12     445     FF      211.3     setup -117.9                  354.6  57.3
+estimate port           out  128    445     SS      336.9     clk to out 613.1              171.8  203.5
+estimate port           out  128    445     FF      211.3     clk to out 354.0              305.3  112.6
+events                  in   1      400     SS      336.9     setup 16.7                    139.4  112.0
+events                  in   1      400     FF      211.3     setup 13.2                    268.5  64.8
+events                  out  65     400     SS      336.9     clk to out 661.9              168.0  184.0
+events                  out  65     400     FF      211.3     clk to out 377.0              327.3  99.5
+AXI4-Lite               in   66     890     SS      305.7     no arc
+AXI4-Lite               in   66     890     FF      179.4     no arc
+AXI4-Lite               out  41     890     SS      305.7     no arc
+AXI4-Lite               out  41     890     FF      179.4     no arc
+reset and clock enable  in   2      446     SS      336.9     setup -160.6                  270.7  133.9
+reset and clock enable  in   2      446     FF      211.3     setup -117.1                  352.8  67.2
+scan                    in   13     446     SS      336.9     setup -137.9 (3 without arc)  248.0  81.3
+scan                    in   13     446     FF      211.3     setup -85.8 (3 without arc)   321.5  54.6
+scan                    out  12     446     SS      336.9     no arc
+scan                    out  12     446     FF      211.3     no arc
 ======================  ===  =====  ======  ======  ========  ============================  =====  =====
 
 The AXI4-Lite ports, ``scan_out`` and ``scan_en`` have no arcs in the models. ``scan_out`` and ``scan_en`` are
@@ -280,7 +280,7 @@ The script takes ``LANES`` and the core outline from the flow settings and finds
 run of the block at another lane count (``make LANES=N place`` and the back end after it) keeps the same
 column structure. The script writes the scripted places of every register, and ``make check-slice`` holds the
 placed or final database to them: every scripted register must lie within one site of its place. On the
-final database of run c7 all 4,956 do. The chip top sees only the hard block and must not move cells inside it.
+final database of run d3 all 4,956 do. The chip top sees only the hard block and must not move cells inside it.
 
 Views
 -----
@@ -312,11 +312,12 @@ Open items
 ----------
 
 - Sign-off judges the clock slew of register clock pins only, and the SRAMs' timing views carry no slew
-  dependence. The SRAM clock pins were last read in run c5, at 19.2 to 21.2 ps at TT; run c7 built a tree of
-  its own, and they were not read in it.
+  dependence. The SRAM clock pins were last read in run c5, at 19.2 to 21.2 ps at TT; runs c7 and d1 to d3
+  built trees of their own, and they were not read in those.
 - The AXI4-Lite interface has no arcs in the timing models: the top times it flat, from the netlist and the
   SPEF.
-- Setup at SS is met by 5.89 ps, and hold at FF by 2.69 ps in ``func`` and 1.03 ps in ``shift`` (the first
-  scan input of chain 7), with the block's own constraints.
+- Setup at SS is met by 2.59 ps, and hold at FF by 6.31 ps in both modes (a scan link between two estimate
+  capture words), with the block's own constraints. The ``clk`` skew at SS is 97.7 ps against the
+  specification's 100 ps, and the static drop on VDD 2.92% against 3%.
   Flat timing at the chip top may read hold a few ps worse than the block alone.
 - Timing and power through the fakeram macros rest on their single typical view, so they are estimates.

@@ -9,7 +9,7 @@ he_acq,excepted_endpoints,0
 he_acq,exceptions,2
 he_acq,hold_slack_ns,0.006308
 he_acq,period_ns,0.893
-he_acq,power_mw,69.9361
+he_acq,power_mw,69.948
 he_acq,setup_slack_ns,0.002586
 he_acq,synth_cells,83983
 he_acq,timed_endpoints,60522
