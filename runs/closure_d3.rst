@@ -97,17 +97,27 @@ passed.
 A rebuild in a clean clone
 --------------------------
 
-A clean clone of the stage's commit ran ``.ci/run`` with an empty HOME (10 of 10 steps passed, 1,859 s) and
-then, in the same clone, ``make build/flow/6_skew.odb``, the input of detailed routing (2,163 s beside the
-sign-off). Every netlist and database it wrote, from ``1_synth.v`` through ``4_scan``, the tree and hold
-stages, global route, the hold repair on its wires and ``6_skew.odb``, is byte for byte the one that run d2
-routed; run d1's databases, from which run d2 took its stages through ``6_hold``, were therefore the
-committed flow's. Detailed routing and the stages after it were not run in the clone.
+A clean clone of the stage's commit (``3986699``) ran ``.ci/run`` with an empty HOME (10 of 10 steps passed,
+1,859 s) and then, in the same clone and build folder, ``make build/flow/6_skew.odb`` (2,163 s, beside the
+sign-off) and, after a pull of the views and records (``22bac8d``), ``make final gds views`` (11,580 s, of
+which detailed routing 10,138 s on 12 threads, with the same router violations by iteration as run d2).
+Compared with the working build of run d3:
+
+- every netlist and database, from ``1_synth.v`` through ``6_skew.odb``, ``7_route.odb``, the ECO stages,
+  ``7_eco_skew.odb``, ``8_final.odb``, ``8_final.v``, ``8_final.def`` and ``8_final.sdc``, and the scan chain
+  list, is byte for byte the same; run d1's databases, from which run d2 took its stages through
+  ``6_hold``, were therefore the committed flow's;
+- the SPEF and the GDS differ only in their dates (the GDS compared record by record with the date records
+  left out);
+- the rebuilt LEF, both Liberty models and the SDC equal the committed ones in ``views/``.
+
+The sign-off command and the own checks were not run in the clone; they ran on the working build, which the
+clone's equals.
 
 Not run or not checked
 ----------------------
 
-- ``make signoff`` from a clean checkout, which routes the design again (about 2.9 hours of detailed
-  routing on 12 threads) and takes about four and a half hours in all.
+- ``make signoff`` as one command from a clean checkout: the clean clone above built every result in three
+  ``make`` calls, and the sign-off command and the own checks did not run there.
 - Making the earliest registers later, which needs new wires on the routed database; the incremental
   detailed routes tried on this design have not converged (``closure_d2.rst``).

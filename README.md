@@ -12,8 +12,9 @@ applicable), and all nine own checks passed. This RTL carries the format detecto
 port's ready in reset of review rows V24 and V25. Run d3 is run d2's routed database (`runs/closure_d2.rst`)
 taken through the clock skew stage after the ECO; `clk` spreads 97.7 ps at SS (304.4 to 402.1 ps) and 69.7 ps
 at FF. Run d3 was built in the working checkout from run d2's databases, and no `make signoff` from a clean
-checkout was run on it; a clean clone of the stage's commit passed CI and rebuilt the databases up to
-detailed routing byte for byte (Status). The table, the views in `views/`, the integration notes and the
+checkout was run on it. A clean clone of the stage's commit passed CI and rebuilt every result by make:
+the final database, netlist, DEF and SDC byte for byte, the GDS and SPEF but for their dates, and the views
+equal to the committed ones (Status). The table, the views in `views/`, the integration notes and the
 pictures are run d3's.
 
 Release 2.1 (tag `v2.1`) is run c7, of the RTL before the two mends: `make signoff` on it ended SIGNOFF PASS
@@ -90,10 +91,12 @@ The clock tree has two skew stages besides the tree builder's balance:
   hold at FF is read again in both modes afterwards (run d3: +6.3 and +6.6 ps).
 
 Open or listed:
-- No `make signoff` from a clean checkout was run on run d3's commit: with detailed routing again (10,417 s
-  on 12 threads in run d2) it takes about four and a half hours. A clean clone of `3986699` passed CI and then built
-  the stages up to the input of detailed routing, whose every netlist and database, `6_skew.odb` included,
-  is byte for byte the one that run d2 routed. Detailed routing and the stages after it were not run there.
+- No `make signoff` from a clean checkout was run on run d3's commit as one command. A clean clone of
+  `3986699`, with an empty HOME, passed CI and then built every result in the same build folder (`make
+  build/flow/6_skew.odb`, then `make final gds views` after a pull of the views, 11,580 s with detailed
+  routing 10,138 s on 12 threads): every netlist and database through `8_final.odb` is byte for byte run
+  d3's, the GDS and SPEF differ only in their dates, and the views equal the committed ones. The sign-off
+  command and the own checks were not run in the clone (`runs/closure_d3.rst`).
 - The skew stage's plan (`flow/he_acq/skew_plan.txt`) was written from run d1's routed database and names
   that netlist's cells and nets; another netlist needs `make skew-plan` on its own routed database first.
 - Moving clock inputs on the routed database with incremental detailed routing did not work: the router's
