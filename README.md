@@ -6,16 +6,14 @@ packet format from the FFT's tones of L-SIG and the two symbols after it, and tu
 smoothed 2x2 channel estimates that the equalizer reads. It is one flat block on ASAP7 with ten SRAM macros,
 aimed at 1.12 GHz (893 ps) at the SS corner with 5% OCV.
 
-**The RTL at this commit is signed off on its layout, run d3** (`runs/closure_d3.rst`): `signoff run
---record` on it ended **SIGNOFF PASS** (29 passed; frozen, antenna, levels, faults and record not
-applicable), and all nine own checks passed. This RTL carries the format detector's QBPSK rule and the tone
-port's ready in reset of review rows V24 and V25. Run d3 is run d2's routed database (`runs/closure_d2.rst`)
-taken through the clock skew stage after the ECO; `clk` spreads 97.7 ps at SS (304.4 to 402.1 ps) and 69.7 ps
-at FF. Run d3 was built in the working checkout from run d2's databases, and no `make signoff` from a clean
-checkout was run on it. A clean clone of the stage's commit passed CI and rebuilt every result by make:
-the final database, netlist, DEF and SDC byte for byte, the GDS and SPEF but for their dates, and the views
-equal to the committed ones (Status). The table, the views in `views/`, the integration notes and the
-pictures are run d3's.
+**The RTL at this commit is not yet signed off.** Its layout, run d3 (`runs/closure_d3.rst`), passed
+`signoff run --record` (**SIGNOFF PASS**, 29 passed; frozen, antenna, levels, faults and record not
+applicable) and all nine own checks, but on a build made in a working checkout from run d2's databases. The
+run that signs a design off, one `make signoff` from a clean checkout with an empty build folder, has not yet
+run on this RTL. This RTL carries the format detector's QBPSK rule and the tone port's ready in reset of review
+rows V24 and V25. Run d3 is run d2's routed database (`runs/closure_d2.rst`) taken through the clock skew stage
+after the ECO; `clk` spreads 97.7 ps at SS (304.4 to 402.1 ps) and 69.7 ps at FF. The table, the views in
+`views/`, the integration notes and the pictures are run d3's.
 
 Release 2.1 (tag `v2.1`) is run c7, of the RTL before the two mends: `make signoff` on it ended SIGNOFF PASS
 with every own check passed, and run c8, `make signoff` in an empty clone of release 2.1 with an empty HOME,
