@@ -9,8 +9,8 @@ misses of the first routed run's sign-off, by class, and the last column names t
 what still stands. Rows V10 and V11 are the two misses of run c2's sign-off, rows V12 and V13 were
 found in run c3, rows V14 and V15 in run c4, row V16 in run c4's record afterwards, rows V17 to V19 in
 run c5, row V20 in run c6, rows V21 and V22 in the first clean build (run c7a), row V23 in run c7, rows
-V24 and V25 at the block's ports after release 2.1, row V26 in run d1, the first layout of that RTL, and
-row V27 in run d2.
+V24 and V25 at the block's ports after release 2.1, row V26 in run d1, the first layout of that RTL,
+row V27 in run d2, and row V28 in the README after run d3.
 
 .. list-table::
    :header-rows: 1
@@ -425,3 +425,16 @@ row V27 in run d2.
      - Run d3 (``runs/closure_d3.rst``): 12 swaps; the own check on the final database reads 97.7 ps at SS
        (304.4 to 402.1 ps) and 69.7 ps at FF; hold at FF +6.3 and +6.6 ps and setup +2.59 ps unchanged.
        Its sign-off ends SIGNOFF PASS, and all nine own checks pass.
+       Run d4 (``runs/closure_d4.rst``), ``make signoff`` from a clean checkout, rebuilt the same final
+       database and passed again: closed.
+   * - V28
+     - The README opened with "The RTL at this commit is signed off on its layout, run d3", though run d3 had
+       been built in a working checkout from run d2's databases and no ``make signoff`` from a clean checkout
+       had run on that RTL. By the requirements' definition of sign-off (Verification and sign-off) the
+       sentence was not true, and the open item below it did not make it so.
+     - medium
+     - The README calls the RTL of a commit signed off only when one ``make signoff`` in a clean clone of that
+       commit, with an empty build folder, has ended SIGNOFF PASS with every own check passed, and it names
+       that run and commit.
+     - Run d4 (``runs/closure_d4.rst``): ``make signoff`` in a clean clone of ``5c36b53`` with an empty HOME,
+       SIGNOFF PASS and nine of nine own checks: closed.

@@ -3,10 +3,11 @@ Integration notes
 
 ``he_acq`` is a hard block with one instance on the chip. It is delivered as GDS, an abstract LEF, Liberty
 models at SS and FF, the final Verilog netlist with scan, its SPEF and SDC, the scan chain order and the slice
-script. These notes give what the chip top must provide and what it can rely on. The figures are from run d3 (the
-routed design whose views are committed in ``views/``, recorded in ``runs/closure_d3.rst``) and from its sign-off
-run, which ended SIGNOFF PASS. Run d3 holds the RTL after release 2.1, with the format detector's QBPSK test
-and the tone port's ready in reset mended (design review rows V24 and V25), and is not released. Release 2.1
+script. These notes give what the chip top must provide and what it can rely on. The figures are from run d4 (the
+routed design whose views are committed in ``views/``, recorded in ``runs/closure_d4.rst``): ``make signoff``
+from a clean checkout, whose sign-off run ended SIGNOFF PASS. Run d4 holds the RTL after release 2.1, with the
+format detector's QBPSK test and the tone port's ready in reset mended (design review rows V24 and V25), and
+is not released. Release 2.1
 (tag ``v2.1``) carries run c7's views and these notes as they stood for run c7, release 2.0 (tag ``v2.0``)
 run c6's, and release 1.0 (tag ``v1.0``) run c2's.
 
@@ -191,7 +192,7 @@ over the whole block.
 The block's static IR drop is judged with 24 feed points a rail on its M9 straps, on a 48 um by 50 um array
 centred on the core that stands for the chip's contacts to the block: VDD at x = 19.68, 67.68, 115.68 and
 163.68 um, VSS 3.6 um west of each, at y = 8.245 to 258.245 um every 50 um, so that no point of the core lies
-more than about 25 um from a feed column or row. With that array, on the workload at TT, the drop in run d3 is
+more than about 25 um from a feed column or row. With that array, on the workload at TT, the drop in run d4 is
 2.92% on VDD (20.4 mV, worst at x = 19.4, y = 111.0 um on the west side) and 1.95% on VSS (13.7 mV). The chip's own drop
 down to these points adds to the block's, so the chip's share is what remains of the 3% per rail.
 
@@ -280,7 +281,7 @@ The script takes ``LANES`` and the core outline from the flow settings and finds
 run of the block at another lane count (``make LANES=N place`` and the back end after it) keeps the same
 column structure. The script writes the scripted places of every register, and ``make check-slice`` holds the
 placed or final database to them: every scripted register must lie within one site of its place. On the
-final database of run d3 all 4,956 do. The chip top sees only the hard block and must not move cells inside it.
+final database of run d4 all 4,956 do. The chip top sees only the hard block and must not move cells inside it.
 
 Views
 -----
@@ -312,7 +313,7 @@ Open items
 ----------
 
 - Sign-off judges the clock slew of register clock pins only, and the SRAMs' timing views carry no slew
-  dependence. The SRAM clock pins were last read in run c5, at 19.2 to 21.2 ps at TT; runs c7 and d1 to d3
+  dependence. The SRAM clock pins were last read in run c5, at 19.2 to 21.2 ps at TT; runs c7 and d1 to d4
   built trees of their own, and they were not read in those.
 - The AXI4-Lite interface has no arcs in the timing models: the top times it flat, from the netlist and the
   SPEF.

@@ -10,8 +10,9 @@ failed on a loop in its clock tree, in ``closure_c4.rst``, those of run c5 in ``
 run c8, ``make signoff`` from a clean checkout of release 2.1, which rebuilt run c7's databases byte for byte, in
 ``closure_c8.rst``, those of run d1, the first layout of the RTL after release 2.1, whose ECO stage stopped
 on port skew, in ``closure_d1.rst``, and those of run d2, run d1 with the port skew stage and routed again,
-in ``closure_d2.rst``, and those of run d3, run d2's routed database with the clock skew stage, in
-``closure_d3.rst``. Run c2's hold at global route is after the hold repair on routed
+in ``closure_d2.rst``, those of run d3, run d2's routed database with the clock skew stage, in
+``closure_d3.rst``, and those of run d4, ``make signoff`` from a clean checkout of run d3's flow, which rebuilt
+run d3's databases byte for byte, in ``closure_d4.rst``. Run c2's hold at global route is after the hold repair on routed
 wires, in a session of both corners.
 
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
@@ -61,6 +62,7 @@ d1     detail route (ECO stopped)  20     -4.2        -8.3         +6.3    0    
 d2     detail route (extracted)    20     -9.0        -20.3        +6.3    0           0      not read      ``closure_d2.rst``
 d2     final (sign-off, PASS)      20     +2.6        0            +6.3    0           0      not read      ``closure_d2.rst``
 d3     clock skew, final (PASS)    20     +2.6        0            +6.3    0           0      94,537        ``closure_d3.rst``
+d4     clean checkout (PASS)       20     +2.6        0            +6.3    0           0      94,537        ``closure_d4.rst``
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
 
 Area is in the run records. The choice of ``LANES`` is recorded in ``synth_lanes.rst``.
