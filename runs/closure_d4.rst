@@ -46,7 +46,8 @@ Every result file of the clean build was compared by content with the working bu
 
 - every netlist and database, from ``1_synth.v`` through ``6_skew.odb``, ``7_route.odb``, ``7_eco.odb``,
   ``7_eco_hold.odb``, ``7_eco_skew.odb``, ``8_final.odb``, ``8_final.v``, ``8_final.def`` and ``8_final.sdc``,
-  and the view netlist and SDCs, is byte for byte the same (88 files in all);
+  the view netlist and SDCs, the scan chain list, the reports and the pictures, is byte for byte the same:
+  88 of the 94 result files compared, the other six being those below;
 - ``7_route.spef``, ``8_final.spef`` and the view SPEF differ only in their ``*DATE`` line, and the GDS and the
   view GDS only in their date records (compared record by record with the BGNLIB and BGNSTR records left out);
 - the rebuilt LEF, both Liberty models and the SDC equal the committed ones in ``views/``, and the three
