@@ -63,7 +63,7 @@
       "+test=backpressure",
       "+test=est_smoothing+heltf_back_to_back",
       "+test=silence",
-      "+test=false_detect",
+      "+test=false_detect+search_edge",
       "+test=bw_mix+heltf_count",
       "+test=pilots",
       "+test=fmt_stream+fmt_legacy",

@@ -10,7 +10,8 @@ what still stands. Rows V10 and V11 are the two misses of run c2's sign-off, row
 found in run c3, rows V14 and V15 in run c4, row V16 in run c4's record afterwards, rows V17 to V19 in
 run c5, row V20 in run c6, rows V21 and V22 in the first clean build (run c7a), row V23 in run c7, rows
 V24 and V25 at the block's ports after release 2.1, row V26 in run d1, the first layout of that RTL,
-row V27 in run d2, and row V28 in the README after run d3.
+row V27 in run d2, row V28 in the README after run d3, and row V29 from a one-line change to the
+correlator's peak search that every bench run passed after run d4.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +106,8 @@ row V27 in run d2, and row V28 in the README after run d3.
      - high
      - A peak search that closes without a peak at or above ``PEAK_THR`` re-arms the detector four samples
        later. The long disarm stands only after a confirmed peak.
-     - Bench run ``false_detect``.
+     - Bench run ``false_detect+search_edge``: ``false_detect`` bounds the re-arm after a burst's window, and
+       ``search_edge`` times it to the sample (row V29).
    * - S4
      - Storing the symbol after L-SIG as well as L-SIG needs a read and a write per tone on the single-port tone
        SRAM, which fails the 10-cycle bound or overflows a write buffer at one tone per cycle.
@@ -438,3 +440,20 @@ row V27 in run d2, and row V28 in the README after run d3.
        that run and commit.
      - Run d4 (``runs/closure_d4.rst``): ``make signoff`` in a clean clone of ``5c36b53`` with an empty HOME,
        SIGNOFF PASS and nine of nine own checks: closed.
+   * - V29
+     - A peak search window one sample longer than ``WLEN`` (the close taken when the count of window samples
+       still to see reads 0 instead of 1) passed every bench run. In every case the largest metric of a window
+       came before its last sample and no detect fell on the fourth sample after a close without a peak, so
+       neither the extra sample nor a re-arm one sample late reached the event port.
+     - medium
+     - No RTL change; the RTL follows the specification (L-LTF cross-correlator, peak search). A new case,
+       ``search_edge``, written by the case generator, sets ``WLEN`` to 0 (one sample) and places the window
+       on the sample just before the first L-LTF peak, below ``PEAK_THR``, with the peak at or above it. The
+       window closes without an event, and the detector, re-armed four samples later while the detect
+       condition holds from the close on, fires on exactly that sample; the second detect's window closes the
+       same way, and the third detect again falls four samples after its close. The generator checks each of
+       these, and that a window of two samples on the same record gives a timing event at the peak.
+     - Bench run ``false_detect+search_edge`` (events exact): passes on the RTL. With the longer window the
+       bench fails at time-domain event 2, a timing event at the peak where the detect four samples after the
+       close was due. Run f1 (``runs/function_f1.rst``): bench, coverage and mutants pass. The case has not
+       run on the gate netlists.

@@ -12,7 +12,8 @@ run c8, ``make signoff`` from a clean checkout of release 2.1, which rebuilt run
 on port skew, in ``closure_d1.rst``, and those of run d2, run d1 with the port skew stage and routed again,
 in ``closure_d2.rst``, those of run d3, run d2's routed database with the clock skew stage, in
 ``closure_d3.rst``, and those of run d4, ``make signoff`` from a clean checkout of run d3's flow, which rebuilt
-run d3's databases byte for byte, in ``closure_d4.rst``. Run c2's hold at global route is after the hold repair on routed
+run d3's databases byte for byte, in ``closure_d4.rst``. Run f1, the function checks of the bench
+case ``search_edge`` on run d4's RTL, reached no stage and is in ``function_f1.rst``. Run c2's hold at global route is after the hold repair on routed
 wires, in a session of both corners.
 
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================

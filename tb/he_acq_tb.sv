@@ -1957,6 +1957,14 @@ module he_acq_tb;
 
   // MAIN
 
+  // One-sample search windows that close just before a peak: the events are exact, so the close sample and the
+  // re-arm four samples after it are checked at the event port. The case may follow another test, so the
+  // registers are first put back to their reset values.
+  task automatic run_search_edge();
+    start_case("search_edge", CHECK_EXACT, 1'b1);
+    finish_case();
+  endtask
+
   task automatic clear_modes();
     smooth_reads = 1'b0;
     filler_tones = 1'b0;
@@ -1980,6 +1988,7 @@ module he_acq_tb;
       "axi_regs": run_axi_regs();
       "heltf_count": run_heltf_count();
       "heltf_back_to_back": run_heltf_back_to_back();
+      "search_edge": run_search_edge();
       default: report_error({"unknown test ", name});
     endcase
   endtask

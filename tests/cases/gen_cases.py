@@ -1154,6 +1154,59 @@ def case_heltf_back_to_back():
     return case
 
 
+def case_search_edge():
+    # A search window of one sample (WLEN of 0 counts as 1) placed on the sample just before the first L-LTF peak.
+    # The window closes below the threshold, so no timing event is emitted and the detector is re-armed from
+    # sample n_close + 4 while the detect condition holds. Each detect therefore fires exactly four samples after
+    # the close of the window before it. A window one sample longer would take the peak and emit a timing event.
+    case = Case("search_edge", 110)
+    case.configure()
+    packet = Packet(VHT, BW20, amplitude=420, cfo=22e3)
+    start = 300
+    chains = case.build_samples([(start, packet)], start + PACKET_SPACING)
+    words = quantize_samples(chains)[:start + 3000]
+    probe = HeAcqModel()
+    for address, value in case.config:
+        probe.write(address, value)
+    for word in words:
+        probe.sample_word(word)
+    first_detect = next(event.stamp for event in probe.td_events if event.kind == DETECT)
+    peak = start + LTF_PEAKS[0]
+    case.write("LTF_WSTART", peak - 1 - first_detect)
+    case.write("LTF_WLEN", 0)
+    case.feed_samples(words)
+
+    wstart = case.model.field("LTF_WSTART")
+    expect(wstart >= 16 and case.model.field("LTF_WLEN") == 0, "search_edge: WSTART below 16 or WLEN not 0")
+    kinds = [event.kind for event in case.model.td_events]
+    expect(kinds == [DETECT, CFO] * 3, f"search_edge: events {kinds}")
+    detects = events_of(case, DETECT)
+    expect(detects[0].stamp == first_detect, "search_edge: the window registers move the first detect")
+    expect(start + PERIOD < first_detect < start + 600, f"search_edge: detect at {first_detect - start}")
+    threshold = case.model.field("LTF_PEAK_THR")
+    expect(case.metrics[peak - 1] < threshold <= case.metrics[peak],
+           f"search_edge: metrics {case.metrics[peak - 1]} and {case.metrics[peak]} around the peak")
+    for before, after in zip(detects, detects[1:]):
+        close = before.stamp + wstart
+        expect(after.stamp == close + 4, f"search_edge: detect {after.stamp - close} samples after the close")
+        expect(all(case.conditions[close:close + 5]),
+               f"search_edge: the detect condition does not hold from the close at {close - start}")
+        expect(before.stamp + case.model.field("STF_DISARM") > after.stamp, "search_edge: re-armed by DISARM")
+    expect(detects[1].stamp == peak + 3, "search_edge: the first window does not close just before the peak")
+
+    # The same record with a window of two samples takes the peak.
+    longer = HeAcqModel()
+    for address, value in case.config:
+        longer.write(address, value)
+    longer.write(ADDRESS["LTF_WLEN"], 2)
+    for word in words:
+        longer.sample_word(word)
+    timings = [event for event in longer.td_events if event.kind == TIMING]
+    expect(timings and timings[0].stamp == peak and timings[0].payload == case.metrics[peak],
+           "search_edge: a window of two samples does not take the peak")
+    return case
+
+
 CASES = {
     "single": case_single,
     "workload": case_workload,
@@ -1165,6 +1218,7 @@ CASES = {
     "heltf_count": case_heltf_count,
     "heltf_back_to_back": case_heltf_back_to_back,
     "fmt_legacy": case_fmt_legacy,
+    "search_edge": case_search_edge,
 }
 
 

@@ -6,12 +6,15 @@ packet format from the FFT's tones of L-SIG and the two symbols after it, and tu
 smoothed 2x2 channel estimates that the equalizer reads. It is one flat block on ASAP7 with ten SRAM macros,
 aimed at 1.12 GHz (893 ps) at the SS corner with 5% OCV.
 
-**The RTL at this commit is signed off by run d4** (`runs/closure_d4.rst`): `make signoff` in a clean clone
-of commit `5c36b53`, with an empty build folder and an empty HOME, built every result from the committed files
+**The RTL at this commit is that of commit `5c36b53`, signed off by run d4** (`runs/closure_d4.rst`):
+`make signoff` in a clean clone of commit `5c36b53`, with an empty build folder and an empty HOME, built every result from the committed files
 and ran the sign-off command and the nine own checks. The sign-off run ended **SIGNOFF PASS** (28 passed;
 lock, frozen, antenna, levels, faults and record not applicable; recorded in `runs/signoff.csv`), and all nine
 own checks passed. The lock comparison does not apply in a clean clone, which holds no locked limits to compare;
-the limits judged are the committed ones in `signoff/`. The commits after `5c36b53` change documents and run records only. This RTL carries the format
+the limits judged are the committed ones in `signoff/`. The commits after `5c36b53` change documents, run
+records and the bench: the bench has one more case, `search_edge` (review row V29, run f1 in
+`runs/function_f1.rst`), which passes on the RTL with bench, coverage and mutants, but has not run on the gate
+netlists, since no `make signoff` has run at this commit. This RTL carries the format
 detector's QBPSK rule and the tone port's ready in reset of review rows V24 and V25, and it is not released.
 The table, the views in `views/`, the integration notes and the pictures are run d4's.
 
@@ -43,7 +46,7 @@ Earlier runs' figures are in their records, listed in `runs/README.rst`.
 | format decision | <= 10 cycles | 9 in every run | bench |
 | smoothed estimates | <= 9,000 cycles | 4,165 in `workload`, 5,127 at most | bench |
 | coverage | 90% of lines and branches | 99.1% and 99.0% | sign-off |
-| mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | sign-off |
+| mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 (run f1 the same) | sign-off |
 | utilization | 56% | 56.07% routed in the fixed outline (14,020.6 um2 of cells, 119.4 um2 of taps, 11,958.1 um2 of macros) | own check |
 | core aspect | 1.5 | 1.501 (176.094 x 264.330 um) | own check |
 | die area | at most 47,504 um2 | 47,502.9 um2 (178.254 x 266.490 um) | sign-off |
@@ -67,7 +70,8 @@ Earlier runs' figures are in their records, listed in `runs/README.rst`.
 ## Status
 
 Closed: the specification, the reference model and its tests, the RTL at full size, the testbench (every run
-bit-exact against the model), coverage and mutants, the back end in make from synthesis to the views, and the
+bit-exact against the model; the search window's last sample and the re-arm after it are timed to the sample
+by the case `search_edge`), coverage and mutants, the back end in make from synthesis to the views, and the
 sign-off of the RTL of this commit by `make signoff` from a clean checkout (run d4): SIGNOFF PASS with an
 empty pending list, timing in both modes at every corner, clocks (clock slew at TT, port skew), electrical,
 the RTL proof on the final netlist, size, structure, crossings, placement, macros, grid, routing, static IR
@@ -83,6 +87,8 @@ The clock tree has two skew stages besides the tree builder's balance:
   hold at FF is then read again in both modes.
 
 Open or listed:
+- The bench's case `search_edge` has run on the RTL only (run f1); the gate-level bench of a `make signoff`
+  at this commit has not run it.
 - Margins are thin: setup at SS +2.59 ps, hold at FF +6.3 ps in both modes, `clk` skew at SS 97.7 ps against
   100 ps, and static drop on VDD 2.92% against 3%. Flat timing at the chip top may read a few ps worse.
 - The `clk` skew cannot be cut further by this flow: its earliest registers, 8 sample front registers on two
@@ -145,8 +151,9 @@ through placement, `signoff run --early` on the placed database (constraints, ex
 endpoints, taps), the floorplan check (the fixed outline, aspect, macro places and orientation, channel keep-outs, pin
 sides and layers, supply layers, every supply pin on VDD or VSS, scan chains), the slice check, the four-state
 reset simulation of the RTL, the SLVT share of the placement, and the self-test that plants a fault for each own
-check. CI calls it from `.ci/run`; from a clean clone of commit `3986699` (the flow of this commit; the commits
-after it change views, documents and records only), with an empty HOME, it passed 10 of 10 steps in 1,859 s.
+check. CI calls it from `.ci/run`; from a clean clone of commit `3986699` (the flow of this commit), with an empty
+HOME, it passed 10 of 10 steps in 1,859 s. The commits after it change views, documents, records and the
+bench's case `search_edge`; CI has not run on them.
 
 ## Sign-off
 
