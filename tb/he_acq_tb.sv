@@ -1957,9 +1957,9 @@ module he_acq_tb;
 
   // MAIN
 
-  // One-sample search windows that close just before a peak: the events are exact, so the close sample and the
-  // re-arm four samples after it are checked at the event port. The case may follow another test, so the
-  // registers are first put back to their reset values.
+  // One-sample search windows, the first on the sample just before a peak, each closing without a peak: the
+  // events are exact, so the close sample and the re-arm four samples after it are checked at the event port.
+  // The case may follow another test, so the registers are first put back to their reset values.
   task automatic run_search_edge();
     start_case("search_edge", CHECK_EXACT, 1'b1);
     finish_case();
