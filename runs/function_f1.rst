@@ -62,6 +62,9 @@ in 4 min 19 s.
 - mutants: 30 of 30 and 20 of 20 caught, one replaced as proved equivalent, as in run d4. The draw did not
   hold the longer window, so these figures do not show the new case at work; the table above does.
 
+CI (``.ci/run``, the README's test command) in a clean clone of ``db31841`` with an empty HOME passed 10 of 10
+steps in 884 s; its function step, the same four checks, passed in 274 s.
+
 Not run
 -------
 

@@ -151,9 +151,9 @@ through placement, `signoff run --early` on the placed database (constraints, ex
 endpoints, taps), the floorplan check (the fixed outline, aspect, macro places and orientation, channel keep-outs, pin
 sides and layers, supply layers, every supply pin on VDD or VSS, scan chains), the slice check, the four-state
 reset simulation of the RTL, the SLVT share of the placement, and the self-test that plants a fault for each own
-check. CI calls it from `.ci/run`; from a clean clone of commit `3986699` (the flow of this commit), with an empty
-HOME, it passed 10 of 10 steps in 1,859 s. The commits after it change views, documents, records and the
-bench's case `search_edge`; CI has not run on them.
+check. CI calls it from `.ci/run`; from a clean clone of commit `db31841` (the bench and flow of this commit), with
+an empty HOME, it passed 10 of 10 steps in 884 s, the function step (bench with `search_edge`, coverage and
+mutants) in 274 s.
 
 ## Sign-off
 
