@@ -455,5 +455,6 @@ correlator's peak search that every bench run passed after run d4.
        these, and that a window of two samples on the same record gives a timing event at the peak.
      - Bench run ``false_detect+search_edge`` (events exact): passes on the RTL. With the longer window the
        bench fails at time-domain event 2, a timing event at the peak where the detect four samples after the
-       close was due. Run f1 (``runs/function_f1.rst``): bench, coverage and mutants pass. The case has not
-       run on the gate netlists.
+       close was due. Run f1 (``runs/function_f1.rst``): bench, coverage and mutants pass. Run d5
+       (``runs/closure_d5.rst``), ``make signoff`` from a clean checkout of ``db31841``: the run passes on
+       the RTL, the synthesized and the final netlist, SIGNOFF PASS and all nine own checks: closed.

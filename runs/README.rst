@@ -13,7 +13,8 @@ on port skew, in ``closure_d1.rst``, and those of run d2, run d1 with the port s
 in ``closure_d2.rst``, those of run d3, run d2's routed database with the clock skew stage, in
 ``closure_d3.rst``, and those of run d4, ``make signoff`` from a clean checkout of run d3's flow, which rebuilt
 run d3's databases byte for byte, in ``closure_d4.rst``. Run f1, the function checks of the bench
-case ``search_edge`` on run d4's RTL, reached no stage and is in ``function_f1.rst``. Run c2's hold at global route is after the hold repair on routed
+case ``search_edge`` on run d4's RTL, reached no stage and is in ``function_f1.rst``; run d5, ``make signoff``
+from a clean checkout with that case, which rebuilt run d4's layout, is in ``closure_d5.rst``. Run c2's hold at global route is after the hold repair on routed
 wires, in a session of both corners.
 
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
@@ -64,6 +65,7 @@ d2     detail route (extracted)    20     -9.0        -20.3        +6.3    0    
 d2     final (sign-off, PASS)      20     +2.6        0            +6.3    0           0      not read      ``closure_d2.rst``
 d3     clock skew, final (PASS)    20     +2.6        0            +6.3    0           0      94,537        ``closure_d3.rst``
 d4     clean checkout (PASS)       20     +2.6        0            +6.3    0           0      94,537        ``closure_d4.rst``
+d5     clean checkout (PASS)       20     +2.6        0            +6.3    0           0      94,537        ``closure_d5.rst``
 =====  ==========================  =====  ==========  ===========  ======  ==========  =====  ============  ==========================
 
 Area is in the run records. The choice of ``LANES`` is recorded in ``synth_lanes.rst``.

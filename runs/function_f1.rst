@@ -68,6 +68,6 @@ steps in 884 s; its function step, the same four checks, passed in 274 s.
 Not run
 -------
 
-The case has not run on the synthesized or the final netlist (the sign-off's gate-level bench), since no
-``make signoff`` has run at this commit; the machine held no build. Run d4's gate-level bench ran the twelve runs
-of the bench before this case, ``false_detect`` alone among them.
+Run f1 did not run the case on the synthesized or the final netlist, since the machine held no build. Run d5
+(``closure_d5.rst``), ``make signoff`` from a clean clone of ``db31841``, ran it on both in the sign-off's
+gate-level bench, and it passed.

@@ -6,17 +6,18 @@ packet format from the FFT's tones of L-SIG and the two symbols after it, and tu
 smoothed 2x2 channel estimates that the equalizer reads. It is one flat block on ASAP7 with ten SRAM macros,
 aimed at 1.12 GHz (893 ps) at the SS corner with 5% OCV.
 
-**The RTL at this commit is that of commit `5c36b53`, signed off by run d4** (`runs/closure_d4.rst`):
-`make signoff` in a clean clone of commit `5c36b53`, with an empty build folder and an empty HOME, built every result from the committed files
+**The RTL at this commit is signed off by run d5** (`runs/closure_d5.rst`): `make signoff` in a clean clone
+of commit `db31841`, with an empty build folder and an empty HOME, built every result from the committed files
 and ran the sign-off command and the nine own checks. The sign-off run ended **SIGNOFF PASS** (28 passed;
 lock, frozen, antenna, levels, faults and record not applicable; recorded in `runs/signoff.csv`), and all nine
 own checks passed. The lock comparison does not apply in a clean clone, which holds no locked limits to compare;
-the limits judged are the committed ones in `signoff/`. The commits after `5c36b53` change documents, run
-records and the bench: the bench has one more case, `search_edge` (review row V29, run f1 in
-`runs/function_f1.rst`), which passes on the RTL with bench, coverage and mutants, but has not run on the gate
-netlists, since no `make signoff` has run at this commit. This RTL carries the format
+the limits judged are the committed ones in `signoff/`. The commits after `db31841` change documents and run
+records only. Run d5 rebuilt run d4's layout (the RTL, constraints and flow of `5c36b53`) with the same
+sign-off figures, views and pictures; its bench has one more case than run d4's, `search_edge` (review row
+V29, `runs/function_f1.rst`), which passed on the RTL and on both gate netlists. This RTL carries the format
 detector's QBPSK rule and the tone port's ready in reset of review rows V24 and V25, and it is not released.
-The table, the views in `views/`, the integration notes and the pictures are run d4's.
+The table and the sign-off times are run d5's; the views in `views/`, the integration notes and the pictures
+are run d4's, which run d5 rebuilt unchanged.
 
 Release 2.1 (tag `v2.1`, notes `doc/release_2.1.rst`) holds the RTL before those two mends, signed off by
 run c8, `make signoff` from a clean clone of it (`runs/closure_c8.rst`). Release 2.0 (tag `v2.0`,
@@ -29,12 +30,12 @@ The routed design of run d4, cells coloured by unit: the eight estimate macros i
 the tone and lag SRAMs on the west edge, the correlator's slice columns in the south-west, and the pins by
 interface. The M8 and M9 grid with the 24 feed points a rail is `doc/layout_power.png` and the congestion at
 global route `doc/layout_congestion.png` (both run d4's); the static drop maps `doc/ir_c2_VDD.png` and
-`doc/ir_c2_VSS.png` are run c2's, on the same grid (run d4's sign-off reads 2.92% on VDD and 1.95% on VSS).
+`doc/ir_c2_VSS.png` are run c2's, on the same grid (run d5's sign-off reads 2.92% on VDD and 1.95% on VSS).
 
 ## Targets and results
 
-Figures are from run d4 (`runs/closure_d4.rst`): its sign-off run, `signoff run signoff/he_acq.toml -j 8
---record` on the final database of the clean clone of `5c36b53` (recorded in `runs/signoff.csv`), and the own
+Figures are from run d5 (`runs/closure_d5.rst`): its sign-off run, `signoff run signoff/he_acq.toml -j 8
+--record` on the final database of the clean clone of `db31841` (recorded in `runs/signoff.csv`), and the own
 checks of the same `make signoff` on that database. The bench figures come from that sign-off's bench.
 Earlier runs' figures are in their records, listed in `runs/README.rst`.
 
@@ -46,7 +47,7 @@ Earlier runs' figures are in their records, listed in `runs/README.rst`.
 | format decision | <= 10 cycles | 9 in every run | bench |
 | smoothed estimates | <= 9,000 cycles | 4,165 in `workload`, 5,127 at most | bench |
 | coverage | 90% of lines and branches | 99.1% and 99.0% | sign-off |
-| mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 (run f1 the same) | sign-off |
+| mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | sign-off |
 | utilization | 56% | 56.07% routed in the fixed outline (14,020.6 um2 of cells, 119.4 um2 of taps, 11,958.1 um2 of macros) | own check |
 | core aspect | 1.5 | 1.501 (176.094 x 264.330 um) | own check |
 | die area | at most 47,504 um2 | 47,502.9 um2 (178.254 x 266.490 um) | sign-off |
@@ -72,7 +73,7 @@ Earlier runs' figures are in their records, listed in `runs/README.rst`.
 Closed: the specification, the reference model and its tests, the RTL at full size, the testbench (every run
 bit-exact against the model; the search window's last sample and the re-arm after it are timed to the sample
 by the case `search_edge`), coverage and mutants, the back end in make from synthesis to the views, and the
-sign-off of the RTL of this commit by `make signoff` from a clean checkout (run d4): SIGNOFF PASS with an
+sign-off of the RTL of this commit by `make signoff` from a clean checkout (run d5): SIGNOFF PASS with an
 empty pending list, timing in both modes at every corner, clocks (clock slew at TT, port skew), electrical,
 the RTL proof on the final netlist, size, structure, crossings, placement, macros, grid, routing, static IR
 drop, DRC, LVS, power, the gate-level bench, corners, parasitics, constraints and the rebuilt views; and every
@@ -87,8 +88,6 @@ The clock tree has two skew stages besides the tree builder's balance:
   hold at FF is then read again in both modes.
 
 Open or listed:
-- The bench's case `search_edge` has run on the RTL only (run f1); the gate-level bench of a `make signoff`
-  at this commit has not run it.
 - Margins are thin: setup at SS +2.59 ps, hold at FF +6.3 ps in both modes, `clk` skew at SS 97.7 ps against
   100 ps, and static drop on VDD 2.92% against 3%. Flat timing at the chip top may read a few ps worse.
 - The `clk` skew cannot be cut further by this flow: its earliest registers, 8 sample front registers on two
@@ -106,7 +105,7 @@ Open or listed:
   -8.9 ps); its endpoint register step therefore acts only on a few small misses.
 - The Liberty views have no timing arcs for the AXI4-Lite ports, because `aclk` is generated inside the
   block; the integration notes ask the chip top to time that interface flat.
-- The planned size of about 50,000 placed cells is not reachable with the function as specified; run d4
+- The planned size of about 50,000 placed cells is not reachable with the function as specified; run d5
   places 94,537 cells at the lowest lane count.
 
 ## Scripts outside the build
@@ -164,8 +163,8 @@ own checks on the final database: floorplan, slice, utilization, SLVT share, clo
 FF, the reset simulation on the RTL and the final netlist, the scan shift simulation through every chain and
 its run on a broken chain, and the self-test. It prints each step's time and result; the step `signoff`
 counts as passed when the command exits 0, which it does for SIGNOFF OPEN too, so the verdict is its last
-line. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. In run d4 it took 20,896 s from an empty build
-folder: the build 15,217 s (detailed routing 10,959 s of it, on 12 threads; the other stages 4),
-the sign-off run 3,792 s and the nine own checks 1,887 s. The hand-off views are in
+line. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. In run d5 it took 8,836 s from an empty build
+folder: the build 6,542 s (detailed routing 4,230 s of it, on 12 threads; the other stages 4), the sign-off
+run 1,432 s and the nine own checks 862 s. Run d4, the same build on another machine, took 20,896 s. The hand-off views are in
 `build/flow/views/` (`he_acq.lef`, `he_acq_SS.lib`, `he_acq_FF.lib`, `he_acq.v`, `he_acq.spef`, `he_acq.sdc`)
 and the GDS is `build/flow/8_final.gds`.
